@@ -36,3 +36,15 @@ export PLATFORM_DIR MACROS SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_LATE_DERATE
 # Pictures (OpenROAD, since the layout tool draws none)
 # ---------------------------------------------------------------------------
 PICTURE = openroad -no_init -no_splash -exit
+
+# ---------------------------------------------------------------------------
+# Power: RTL activity (Poppy's Verilator interface, tracing SAIF)
+# ---------------------------------------------------------------------------
+ACTIVITY_BUILD = poppy verilate --binary --timing --trace-saif --trace-underscore --build-jobs $(THREADS)
+
+# ---------------------------------------------------------------------------
+# Gate-level simulation: scan shift and four-state reset (Poppy)
+# ---------------------------------------------------------------------------
+# $(call gatesim,bench,file list) runs a netlist bench in four states from
+# X, with the cells' specify blocks off. Plusargs may follow.
+gatesim = poppy sim -nospecify --threads $(THREADS) --top $(1) -f $(2)
