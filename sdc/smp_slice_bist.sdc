@@ -12,6 +12,9 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# Clock edges at every pin of the trees, gates and bank clocks included
+set_max_transition 80 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05

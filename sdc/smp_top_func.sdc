@@ -13,6 +13,9 @@ create_clock -name tck      -period 40000 [get_ports tck]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  10 [all_clocks]
 
+# Clock edges at every pin of the trees, gates and bank clocks included
+set_max_transition 80 -clock_path [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late  1.05
@@ -43,6 +46,9 @@ if {[info exists ::SIGNOFF_MODE]} {
     # layout times its own paths over ten core periods, the shift period.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
+    # It also reaches the scan muxes of the ring registers, where the
+    # crossing bound below would hold it to one core period.
+    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
 
 # ---------------------------------------------------------------------------
