@@ -55,7 +55,7 @@ $(2)/$(5).odb: $(2)/.digest/$(4)
 	$(if $(8),@cat $(2)/reports/$(8))
 endef
 
-.PHONY: all synth floorplan pdn scan place equivalence early function function_slice function_top test clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final equivalence early function function_slice function_top test clean FORCE
 FORCE:
 
 all: place
@@ -65,7 +65,7 @@ all: place
 # ---------------------------------------------------------------------------
 synth: $(SLICE)/1_synth.v
 
-$(SLICE)/.digest/synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk FORCE
+$(SLICE)/.digest/synth: $(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl FORCE
 	$(call update_digest,$(SYNTH_SETTINGS))
 
 $(SLICE)/1_synth.v: $(SLICE)/.digest/synth
@@ -83,6 +83,11 @@ floorplan: $(SLICE)/2_floorplan.odb
 pdn:       $(SLICE)/3_pdn.odb
 scan:      $(SLICE)/4_scan.odb
 place:     $(SLICE)/5_place.odb
+cts:       $(SLICE)/6_cts.odb
+groute:    $(SLICE)/7_groute.odb
+route:     $(SLICE)/7_route.odb
+eco:       $(SLICE)/8_eco.odb
+final:     $(SLICE)/9_final.odb
 
 # $(call slice_stage,stage,checkpoint,inputs,report) runs flow/STAGE.tcl on
 # the previous checkpoint and any other inputs.
@@ -93,6 +98,11 @@ $(call slice_stage,floorplan,2_floorplan,$(SLICE)/1_synth.v,2_floorplan_size.rpt
 $(call slice_stage,pdn,3_pdn,$(SLICE)/2_floorplan.odb,)
 $(call slice_stage,scan,4_scan,$(SLICE)/3_pdn.odb $(SCAN_TCL),4_scan.rpt)
 $(call slice_stage,place,5_place,$(SLICE)/4_scan.odb,5_place_summary.rpt)
+$(call slice_stage,cts,6_cts,$(SLICE)/5_place.odb flow/settings_route.tcl flow/clock_common.tcl,6_cts_summary.rpt)
+$(call slice_stage,groute,7_groute,$(SLICE)/6_cts.odb flow/settings_route.tcl flow/route_common.tcl,7_groute_summary.rpt)
+$(call slice_stage,route,7_route,$(SLICE)/7_groute.odb flow/settings_route.tcl flow/route_common.tcl,7_route_summary.rpt)
+$(call slice_stage,eco,8_eco,$(SLICE)/7_route.odb flow/settings_route.tcl flow/route_common.tcl,8_eco_summary.rpt)
+$(eval $(call layout_stage,smp_slice,$(SLICE),$(SLICE_SDC),final,9_final,flow/final.tcl,$(SLICE)/8_eco.odb flow/final.tcl,))
 
 # ---------------------------------------------------------------------------
 # Slice: equivalence and early sign-off

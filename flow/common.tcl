@@ -46,6 +46,45 @@ proc read_kit {} {
   }
 }
 
+# From the clock tree on, the slow and fast corners are read together, so
+# that repair sees setup at SS and hold at FF. The blocks' views are given
+# by corner role in block_libs_by_corner where a level has them.
+proc read_kit_corners {corners} {
+  global platform thresholds block_lefs block_libs dont_use
+  define_corners {*}$corners
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt $thresholds {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $block_lefs {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach vt $thresholds {
+      set tag [dict get {L LVT R RVT SL SLVT} $vt]
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+      }
+    }
+    foreach lib [block_libs_at $corner] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  if {[llength $dont_use] > 0} {
+    set_dont_use $dont_use
+  }
+}
+
+# A level's block views at one corner: the kit's banks have one view for all
+# corners, the slice one for each.
+proc block_libs_at {corner} {
+  global block_libs
+  if {[info exists ::block_libs_by_corner]} {
+    return [dict get $::block_libs_by_corner $corner]
+  }
+  return $block_libs
+}
+
 # ---------------------------------------------------------------------------
 # Constraints and checkpoints
 # ---------------------------------------------------------------------------

@@ -14,6 +14,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
+# A buffer at every port, so that the outside driver and load see one cell.
+# The port buffering leaves out inputs under case analysis, so test_mode
+# gets its buffer by hand.
+buffer_ports
+insert_buffer -buffer_cell $port_buffer -net [get_nets $test_mode_port] \
+  -buffer_name ${test_mode_port}_buffer -net_name ${test_mode_port}_buffered
+global_connect
+
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement

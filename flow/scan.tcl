@@ -113,8 +113,8 @@ set total  [llength $flops]
 set share  [expr {double($total) / $scan_chains}]
 set core_flops [lsort -command by_height [dict get $domains clk]]
 
-# Flops of other clocks lead the chain nearest to them, behind their own
-# lockup latch.
+# Flops of other clocks join the chain nearest to them, in a segment with
+# its own lockup latch.
 set lead [dict create]
 dict for {root insts} $domains {
   if {$root eq "clk"} {
@@ -154,9 +154,9 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     incr count [expr {[dict exists $follower [lindex $core_flops $end]] ? 2 : 1}]
     incr end
   }
-  lappend segments [list clk [snake [lrange $core_flops $start [expr {$end - 1}]] $column]]
+  set core [snake [lrange $core_flops $start [expr {$end - 1}]] $column]
   set start $end
-  lappend chains $segments
+  lappend chains [surround clk $core $segments]
 }
 
 # ---------------------------------------------------------------------------
@@ -271,7 +271,7 @@ while {[llength $sinks] > $scan_enable_fanout} {
     set y [expr {$sum_y / [llength $group]}]
     set name "scan_enable_${level}_$index"
     set buffer [odb::dbInst_create $block [$db findMaster $scan_enable_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
     foreach sink $group {
       [lindex $sink 0] disconnect

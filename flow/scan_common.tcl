@@ -141,3 +141,18 @@ proc stitch_segment {name root insts previous} {
   lassign [centre $last] x y
   return [lockup $name $root $previous $x $y]
 }
+
+# Segments of other clocks go in the middle of the core clock's flops, so
+# that every chain starts and ends on the core clock, in step with the scan
+# ports. The cut moves on past a synchronizer's first stage.
+proc surround {core_root core_order others} {
+  if {[llength $others] == 0} {
+    return [list [list $core_root $core_order]]
+  }
+  set cut [expr {[llength $core_order] / 2}]
+  while {$cut < [llength $core_order] - 1 && [is_sync_first [lindex $core_order [expr {$cut - 1}]]]} {
+    incr cut
+  }
+  return [list [list $core_root [lrange $core_order 0 [expr {$cut - 1}]]] {*}$others \
+    [list $core_root [lrange $core_order $cut end]]]
+}

@@ -84,6 +84,8 @@ set sync_first_stage {\.meta(_n)?(\\?\[[0-9]+\\?\])?\$}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density    0.60
+set port_buffer      BUFx2_ASAP7_75t_R
+set test_mode_port   test_mode
 set place_seed       1
 set clock_wire_layer M5
 

@@ -50,7 +50,25 @@ if {[regexp -line {^.*(not found|does nothing|matches nothing).*$} $messages]} {
   exit 1
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed slice is timed with its built trees on extracted wires, a placed
+# one with ideal clocks on estimated wires.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+  read_sdc $views/smp_slice_view_$role.sdc
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts a source latency into the arcs.
 set_clock_latency -source 0 [all_clocks]

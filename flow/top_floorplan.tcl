@@ -76,7 +76,10 @@ set channel [expr {$pitch - $slice_width}]
 # ---------------------------------------------------------------------------
 # Keep-outs, rows and taps
 # ---------------------------------------------------------------------------
-cut_rows -endcap_master $tap_master -halo_width_x 0 -halo_width_y 0
+# Rows stop short of each slice, so that their rails, which straddle the
+# row edges, stay off the slice's blocked layers, and the wires from the
+# slice's edge pins have room to drop to the cells.
+cut_rows -endcap_master $tap_master -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
 
 # A hard blockage and no rows in each channel, so that it holds no cells
 set channels {}
@@ -90,7 +93,7 @@ foreach box $channels {
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $slice_halo_x -halo_width_y $slice_halo_y
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 suppress_message PPL 70

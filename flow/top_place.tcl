@@ -13,8 +13,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
-# A buffer at every port, so that the outside driver and load see one cell
+# A buffer at every port, so that the outside driver and load see one cell.
+# The port buffering leaves out inputs under case analysis, so test_mode
+# gets its buffer by hand.
 buffer_ports
+insert_buffer -buffer_cell $port_buffer -net [get_nets $test_mode_port] \
+  -buffer_name ${test_mode_port}_buffer -net_name ${test_mode_port}_buffered
 global_connect
 
 # The buffers of the requests and results stand in the row strip over the

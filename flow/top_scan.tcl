@@ -81,15 +81,11 @@ proc loop_order {insts} {
   return $order
 }
 
-# Core flops go by height into equal bands. Flops of other clocks lead the
-# chain of the band nearest to them, behind their own lockup latch.
+# Core flops go by height into equal bands. Flops of other clocks join the
+# chain of the band nearest to them, in a segment with its own lockup latch.
 set core_flops [lsort -integer -index 0 [lmap inst [dict get $domains clk] { list [lindex [centre $inst] 1] $inst }]]
 set share [expr {double([llength $core_flops]) / $scan_chains}]
-set chains {}
-for {set k 0} {$k < $scan_chains} {incr k} {
-  set band [lmap item [lrange $core_flops [expr {int(round($k * $share))}] [expr {int(round(($k + 1) * $share)) - 1}]] { lindex $item 1 }]
-  lappend chains [list [list clk [loop_order $band]]]
-}
+set others [dict create]
 dict for {root insts} $domains {
   if {$root eq "clk"} {
     continue
@@ -97,7 +93,13 @@ dict for {root insts} $domains {
   set mean [expr {[tcl::mathop::+ {*}[lmap inst $insts { lindex [centre $inst] 1 }]] / double([llength $insts])}]
   set below [llength [lmap item $core_flops { expr {[lindex $item 0] < $mean ? 1 : [continue]} }]]
   set k [expr {min($scan_chains - 1, int($below / $share))}]
-  lset chains $k [linsert [lindex $chains $k] 0 [list $root [loop_order $insts]]]
+  dict lappend others $k [list $root [loop_order $insts]]
+}
+set chains {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set band [lmap item [lrange $core_flops [expr {int(round($k * $share))}] [expr {int(round(($k + 1) * $share)) - 1}]] { lindex $item 1 }]
+  set lead [expr {[dict exists $others $k] ? [dict get $others $k] : {}}]
+  lappend chains [surround clk [loop_order $band] $lead]
 }
 
 # ---------------------------------------------------------------------------

@@ -28,6 +28,11 @@ set die_margin    2.16
 # Rows over the slices for the buffers of the request and result ports
 set port_strip    2.16
 
+# Gap between rows and slices: room beside a slice for the vias down from
+# its pins, and a row over and under it, clear of its blocked layers
+set slice_halo_x  1.08
+set slice_halo_y  0.27
+
 set signal_layers M2-M7
 set clock_layers  M4-M7
 set pin_layer_ns  M5
@@ -70,6 +75,8 @@ set sync_first_stage {\.meta(_n)?(\\?\[[0-9]+\\?\])?\$}
 # Placement
 # ---------------------------------------------------------------------------
 set place_density   0.55
+set port_buffer     BUFx2_ASAP7_75t_R
+set test_mode_port  test_mode
 set place_seed      1
 set max_wire_length 100
 

@@ -18,7 +18,7 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/smp_slice.lef $(SLICE_VIEWS)/smp_slice_slow.l
 top_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2),flow/top_$(1).tcl,\
   $(3) flow/top_$(1).tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES),$(4)))
 
-.PHONY: top_synth top_abstract top_floorplan top_pdn top_scan top_place top_early \
+.PHONY: top_synth top_abstract top_floorplan top_pdn top_scan top_place top_cts top_groute top_route top_eco top_final top_early \
         check_floorplan top_check_floorplan check_floorplan_cases
 
 # ---------------------------------------------------------------------------
@@ -26,8 +26,8 @@ top_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2),flow/
 # ---------------------------------------------------------------------------
 top_synth: $(TOP)/1_synth.v
 
-$(TOP)/.digest/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk FORCE
-	$(update_digest)
+$(TOP)/.digest/synth: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE
+	$(call update_digest,$(SYNTH_SETTINGS))
 
 $(TOP)/1_synth.v: $(TOP)/.digest/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
@@ -61,11 +61,26 @@ top_floorplan: $(TOP)/2_floorplan.odb
 top_pdn:       $(TOP)/3_pdn.odb
 top_scan:      $(TOP)/4_scan.odb
 top_place:     $(TOP)/5_place.odb
+top_cts:       $(TOP)/6_cts.odb
+top_groute:    $(TOP)/7_groute.odb
+top_route:     $(TOP)/7_route.odb
+top_eco:       $(TOP)/8_eco.odb
+top_final:     $(TOP)/9_final.odb
 
 $(call top_stage,floorplan,2_floorplan,$(TOP)/1_synth.v,2_floorplan_size.rpt)
 $(call top_stage,pdn,3_pdn,$(TOP)/2_floorplan.odb,)
 $(call top_stage,scan,4_scan,$(TOP)/3_pdn.odb $(SCAN_TCL),4_scan.rpt)
 $(call top_stage,place,5_place,$(TOP)/4_scan.odb,5_place_summary.rpt)
+$(call top_stage,cts,6_cts,$(TOP)/5_place.odb flow/top_settings_route.tcl flow/route_common.tcl,6_cts_summary.rpt)
+
+# Routing runs the same scripts as the slice's, with the top's settings.
+top_route_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2),flow/$(1).tcl,\
+  $(3) flow/$(1).tcl flow/route_common.tcl flow/top_settings_route.tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES),$(4)))
+
+$(call top_route_stage,groute,7_groute,$(TOP)/6_cts.odb,7_groute_summary.rpt)
+$(call top_route_stage,route,7_route,$(TOP)/7_groute.odb,7_route_summary.rpt)
+$(call top_route_stage,eco,8_eco,$(TOP)/7_route.odb,8_eco_summary.rpt)
+$(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),final,9_final,flow/final.tcl,$(TOP)/8_eco.odb flow/final.tcl,))
 
 # ---------------------------------------------------------------------------
 # Early sign-off of the top

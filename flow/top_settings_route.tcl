@@ -1,0 +1,40 @@
+# ===========================================================================
+# top_settings_route.tcl  Top settings from the clock tree on
+# ===========================================================================
+
+source [file join [file dirname [info script]] top_settings.tcl]
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair after it
+# ---------------------------------------------------------------------------
+# The slices' views by corner: setup at SS, hold at FF. Their clock pins
+# carry the slices' own insertion delay, to which the tree is balanced.
+set repair_corners       {SS FF}
+set block_libs_by_corner [dict create \
+  SS [list $views/${slice_master}_slow.lib] \
+  TT [list $views/${slice_master}_typical.lib] \
+  FF [list $views/${slice_master}_fast.lib]]
+set cts_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root         BUFx12f_ASAP7_75t_SL
+set cts_max_skew     40
+set clock_wire_layer M5
+set setup_margin     30
+set hold_margin      10
+set area_per_period  20
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+set route_adjustments {M2 0.45 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_end_iteration 64
+# Each threshold's implant needs fillers of its own.
+set fill_masters     {}
+foreach vt {L R SL} {
+  lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# ---------------------------------------------------------------------------
+# Repair on the routed design
+# ---------------------------------------------------------------------------
+set eco_setup_margin 5
+set eco_hold_margin  5
