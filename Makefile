@@ -114,7 +114,7 @@ EQ_NETLIST := $(if $(filter synth,$(EQ_STAGE)),$(SLICE)/1_synth.v,$(SLICE)/5_pla
 equivalence: $(if $(filter synth,$(EQ_STAGE)),$(SLICE)/1_synth.v,$(SLICE)/5_place.odb)
 	@echo "equivalence: $(EQ_NETLIST) against the RTL"
 	@DESIGN=smp_slice RTL_FILES="$(SLICE_RTL)" THREADS=$(THREADS) \
-	  $(EQUIVALENCE) $(EQ_NETLIST) $(SLICE)/1_synth_stages $(SLICE)/eqcheck_$(EQ_STAGE)
+	  $(EQUIVALENCE) $(EQ_NETLIST) $(SLICE)/1_synth_stages $(SLICE)/equivalence_$(EQ_STAGE)
 
 EARLY_OUT ?= $(BUILD)/signoff/smp_slice.early
 

@@ -1233,6 +1233,36 @@ the faster clock (1.0 ns between ``clk`` and either other clock, 10 ns
 between ``ring_clk`` and ``tck``), and its hold is not checked. No other
 exception is used.
 
+9.4 Flat timing
+---------------
+
+The top is also timed flat, with the eight slices' netlists linked in and
+each level's extracted parasitics read, the slice's file once for each
+slice instance. Every mode is timed at SS and at FF, in a session of its own,
+with the top's file of the mode, propagated clocks and on-chip variation.
+The banks' typical view is read at both corners.
+
+The top's files cannot name the slices' cells, so the two slice constraints
+below are applied to every slice instance as the slice's own files apply
+them.
+
+======================================  ===================================
+Slice constraint                        Flat value
+======================================  ===================================
+Bank macro cells                        derated by 10% early and late
+Bank select register (QN)               1 in func and shift, 0 in bist
+======================================  ===================================
+
+The top's reset bounds to the slices' reset pins end at no register in the
+flat design. There the top's bound of one period from each reset port to
+every register of its domain covers the path into each slice. Port delays
+count from the mean clock arrival at the registers of the flat design,
+those of the slices included.
+
+The run passes when the setup and hold slack of every mode at both corners
+is zero or more, and every net with a load has parasitics. Paths through a
+slice pin are reported apart, since only the flat run times them whole.
+
 10. Top floorplan
 =================
 
@@ -1326,6 +1356,52 @@ At the floorplan the chains are not stitched yet, which the script reports
 as skipped. Each case in the tests breaks a placed slice or its settings in
 one item, and the script must fail on that item.
 
+10.2 GDS
+--------
+
+Each level's GDS is streamed from the DEF of its final checkpoint, with the
+technology, cell and block LEFs named by path and the kit's layer map. Every
+cell is taken from the kit's GDS, and at the top each slice from the slice's
+own GDS, so that the top holds the same slice layout as the slice's stream.
+The stream has one top cell, named after the level.
+
+The kit ships no layout for either bank macro. Both levels therefore draw
+each bank as its LEF outline alone, with no metal, and the stream lists the
+banks in its report. The banks are black boxes to DRC and LVS, which take
+them as their LEF pins.
+
+A DEF's pins are streamed on the pin datatype (251) and copied to drawn
+metal as well, so that a wire of the level above that ends anywhere on a pin
+joins real metal. A pin of an unused input has no wire inside the slice and
+stays as an isolated pin shape, which meets the width rules of its layer.
+
+The stream is refused, and no GDS is written, in the cases below.
+
+=================================  ==========================================
+Case                               Refused when
+=================================  ==========================================
+Master without layout              a placed master is in no GDS given, or
+                                   only as an empty cell, and is not a bank
+Reader message                     the reader reports a via, macro or layer
+                                   that it cannot resolve (any message but
+                                   the DEF's finer unit and its placement
+                                   blockages)
+Layer outside the map              the DEF holds a layer that the kit's map
+                                   does not name
+Cell drawn twice                   a block's GDS draws a kit cell otherwise
+                                   than the kit does
+Slice against its abstract         the slice's outline differs from the
+                                   abstract's that the top was placed with,
+                                   or a pin shape of the abstract is no pin of
+                                   the slice's GDS
+=================================  ==========================================
+
+``make gds_case`` passes only if three inputs are refused, each with an
+error naming the cell at fault: the slice with one kit cell that it places
+(``TAPCELL_ASAP7_75t_R``) taken out of the kit's GDS, the slice with a bank
+given as an empty cell and not allowed as an outline, and the top without
+the slice's GDS.
+
 11. Clocking, power and budgets
 ===============================
 
@@ -1405,6 +1481,84 @@ gates and the registers that cannot be gated (valids, counters, state
 machines, synchronizers). Every wide register of the sample path, the
 builder, the write queues and the bus stages is gated, and the banks are
 enabled only on an access.
+
+The three figures are measured on the whole design, the top netlist with its
+eight slice netlists and their extracted parasitics, in the functional mode
+at the typical corner, which is also the corner of the sign-off power check.
+The activity comes from the top bench on the RTL. Each register that
+synthesis kept takes the activity of its RTL bit through the synthesis
+register map, with duty complemented where the map gives an inverted
+output. The clock gates and banks, which the RTL instantiates by name, take
+the activity of their own pins, and the top's inputs take theirs. The power
+analysis propagates activity through the remaining logic, so glitches are
+not counted. The ratios are of standard-cell power, which leaves the banks
+out. The windows are listed below.
+
+==============  ===========================  ======================================
+Figure          Bench run                    Window
+==============  ===========================  ======================================
+Full load       ``workload``                 the window of the top's sign-off
+                                             power check (section 11.6)
+Idle            ``idle``                     ``idle_from_ns`` to ``idle_to_ns``
+Two of eight    ``two_of_eight``             ``busy_from_ns`` to ``busy_to_ns``
+==============  ===========================  ======================================
+
+Full load takes the sign-off window, so that the ratios and the static drop
+rest on the same full-load power. ``make power_figures`` prints the figures
+and fails where a limit is missed. ``make power_case`` gives the idle window
+full-load activity, which must fail, and runs the cases of section 11.6.
+
+11.6 Full-load window and bank power
+------------------------------------
+
+Full load is the rebuild phase of a workload run, in which every slice takes
+a sample in every cycle it can and rebuilds a tile every 1,024 samples. The
+workload runs of both benches print its bounds as ``full_load_from_ns`` and
+``full_load_to_ns``. The whole run also holds the first slot loads, the
+steady phase without builds and the final drain, which lower its average
+(a bank enable duty of 0.66 at the top, against 0.96 in the phase). The
+sign-off power check of each level therefore takes a fixed window inside the
+phase, given in that level's sign-off configuration as ``[power] from_ns``
+and ``to_ns``. The windows are listed below.
+
+=======  ======================  ======================  =====================
+Level    Phase                   Window                  Rebuild periods
+=======  ======================  ======================  =====================
+Slice    3,499 to 13,514 ns      3,510 to 13,500 ns      9.0 of 1,113 cycles
+Top      3,534 to 3,560 ns, to   3,575 to 6,855 ns       2.9 of 1,113 cycles
+         6,872 to 6,898 ns
+=======  ======================  ======================  =====================
+
+The slice bench draws its stimulus from its own generator, so its phase is
+the same in every simulator and from every seed. The top bench draws the
+fabric latency from ``$urandom``, which moves the phase by up to 26 ns. The
+top row gives the range over 100 simulator seeds, and the window keeps 15 ns
+inside the latest start and the earliest end. The power scripts read the
+full-load window from the top's sign-off configuration and fail when it
+names none, or when the window leaves the phase of their own run.
+
+A bank's enable duty is the share of ``clk`` cycles in the window with
+``ce_in`` high. Its power for the drop analysis is its full-duty power of
+section 11.2 times that duty. The sign-off configuration takes one power for
+every macro of a kind, so each kind is given the duty of its busiest bank,
+and no bank is counted below its own duty. The duties over the slice's
+window are given below.
+
+===================  =====  ===========  ===========  =====================
+Macro                Banks  Mean duty    Busiest      Sign-off power
+===================  =====  ===========  ===========  =====================
+``fakeram7_256x32``  12     0.960        0.971        1.456 mW
+``fakeram_256x64``   4      0.971        0.976        2.439 mW
+===================  =====  ===========  ===========  =====================
+
+The top holds no banks of its own. Each slice there counts with the power
+of the slice's own sign-off run, so the top's configuration gives the window
+alone. Over the top's window the banks of all eight slices show the same
+duty within 0.001. ``make power_banks`` traces the slice bench over the
+slice's window and fails where the bank power in the slice's sign-off
+configuration differs from the measurement by more than 0.01 mW. Its cases
+are a window that opens at 0 ns, over the first loads, and bank power at
+full duty. Both must be refused.
 
 12. Verification
 ================
@@ -1682,8 +1836,9 @@ Run               Stimulus and checks                                           
                   TMS 0, 1, 0, 0 to Shift-DR reads IDCODE with no preamble
                   of five ones. BYPASS and two unused codes, IDCODE by
                   instruction and its length, Test-Logic-Reset by TMS,
-                  Pause-DR in mid-scan, ``trst_n`` in mid-scan with ``tck``
-                  running, the lengths of ``BIST_ACCESS`` and
+                  Pause-DR and Pause-IR in mid-scan, a data scan from
+                  Capture-DR straight to Exit1-DR, ``trst_n`` in mid-scan
+                  with ``tck`` running, the lengths of ``BIST_ACCESS`` and
                   ``RING_ACCESS``, and a ring access sent by the length
                   test. ``clk`` stands still until that access
 ``ring``          outside and TAP accesses at the same time: the ID of every
@@ -1755,3 +1910,169 @@ still until its ring access, also to save time. The sweep with
 resets there and resets the design normally before it works again. The top
 bench does not reach result status 3 or a BIST failure, which need a faulty
 bank, nor scan.
+
+12.3 Target checks
+------------------
+
+The targets that sign-off does not measure are held by scripts in
+``tests/targets/``, which ``make targets_slice`` and ``make targets_top`` run
+on each level's final database. Any database, DEF or netlist of the level
+can stand in for it (``SLICE_TARGET_DESIGN``, ``TOP_TARGET_DESIGN``). Each
+script prints one line with its figure and limit, and fails on a miss or
+when it cannot read its input. The checks are listed below.
+
+=====================  =====  ======================================  ==================
+Check                  Level  Figure                                  Limit
+=====================  =====  ======================================  ==================
+``slvt_share``         both   SLVT cells over the level's own         28% at most
+                              standard cells
+``slice_utilization``  slice  standard-cell area over the core        45 to 55%
+                              outside the banks and closed channels
+``channel_width``      top    width of each channel between           12 um at most,
+                              neighbouring slices, and cells in it    no cell
+``clock_slew``         both   slew at every pin of every clock        the constraints'
+                              network, each mode at SS, TT and FF     limit, 80 ps
+``bench_figures``      both   bench figures that no sign-off goal     sections 6.3,
+                              bounds                                  11.3 and 11.4
+=====================  =====  ======================================  ==================
+
+Taps, end caps, fill and decaps are counted neither as cells nor as area.
+They hold no logic, and the flow places them as RVT cells on the tap grid
+or in the room that is left, so they would lower the SLVT share and, once
+the fill is in, raise the utilization to nearly 100%. The final netlist holds none of them and gives
+the same SLVT count as the database. Banks and slices are counted at their
+own level, and two levels that each hold 28% or less hold no more together.
+
+The requirement asks for 50% utilization so that the crossbar wiring has
+room, and section 10.1 gives 45 to 55% once routed. This is read as a target
+band. Over 55% the central band loses the tracks that the read data needs,
+and under 45% the core is larger than the sizing of section 8.1 intends.
+
+A channel is the gap between two neighbouring slices over the height that
+both share. The end columns beside slices 0 and 7 hold the bus stages and
+are not channels. Any instance that overlaps a channel is a miss.
+
+Clock slew is read in one session for each mode and corner, with that
+corner's libraries, the mode's constraints as sign-off reads them, and
+propagated clocks. The limit is the one that the constraints set with
+``set_max_transition`` on clock paths. Every pin of a clock net is read:
+buffer and gate pins, register and bank clock pins, and at the top the
+slices' clock pins, whose own trees are held at the slice level. Parasitics
+are taken from sign-off's extraction (``parasitics/CORNER.spef`` of the
+level's sign-off run) when it is newer than the layout. Otherwise a routed
+layout is extracted with the kit's rules, which have one set for every
+corner, and a layout that is not routed yet is estimated from its placement.
+A clock driver that the parasitics leave out fails the check, because it
+would be timed with no wire.
+
+The bench figures are read from sign-off's report of a run with the bench,
+or from a bench log. A figure that a goal of the level's sign-off
+configuration bounds is shown and left to that goal, so that no limit is
+judged twice. The goals bound every slice figure and the top's refill rate
+and bus latency, so the script judges the top's steady rate (1,000 at
+least) alone.
+
+Each check is seen to fail by a case that breaks its input in memory as it
+is read. ``make targets_cases`` passes only if each case fails its check on
+the item that the case is named after. The clean input is run beside every
+case, and a case whose item fails on the clean input too is marked. The
+cases are listed below.
+
+====================================  =====================================================
+Case                                  Change
+====================================  =====================================================
+``slvt_share/share``                  every third LVT or RVT cell swapped to its SLVT twin
+``slice_utilization/band``            half of the slice's cells removed
+``channel_width/width``               the last slice moved 5 um east
+``channel_width/cells``               a buffer moved into the first channel
+``clock_slew/func_SS``                clock buffers and gates swapped to RVT, func at SS
+``bench_figures/steady_rate_milli``   the top's steady rate lowered to 990
+====================================  =====================================================
+
+12.4 Scan shift and reset simulations
+-------------------------------------
+
+Two short simulations run on the gate netlist of each level, in four states
+from unknown, with the kit's cell models, the project's bank models and the
+cells' timing off. The kit models its RVT cells only, so the LVT and SLVT
+cells take copies of those models under their own names, made at run time.
+The top runs as its own netlist with the slice netlist in all eight places.
+Both take the final netlists by default (``GATESIM_SLICE_NETLIST``,
+``GATESIM_TOP_NETLIST``), and any netlist of the level can stand in.
+
+Before the scan shift, the level's chain table (section 8.6) is traced
+backwards through the netlist, link by link, through buffers and inverters.
+The trace stops with an error where a link, a flop's clock or scan enable,
+or the inversion at a flop differs from the table, and where a scan flop is
+on no chain. At the top each chain is followed through the spine's segment
+and then through slices 0 to 7, from ``scan_in[k]`` to ``scan_out[k]`` of
+each. The top's table has no inversion column, so the top's inversions come
+from the trace alone. The trace gives every chain's length in flops and its
+inversion from ``scan_in`` to ``scan_out``, and writes them with the DUT into
+an include file of the bench, marked as generated.
+
+The scan bench holds the shift mode of section 9.1 from time 0, with every
+reset inactive and every other input at 0. ``clk`` and ``ring_clk`` are one
+100 MHz clock, as a tester drives them, so the lockup latches add no cycle.
+All chains shift at once, each a 64-bit pattern of a 16-bit marker that
+holds the chain number, followed by 0011 repeated. ``scan_out`` is read
+before every rising edge, and bit ``i`` of chain ``k`` must appear after
+exactly ``i`` plus the chain's length in edges, inverted where the chain
+inverts. A chain that is longer, shorter, broken, stuck or crossed with
+another gives a wrong or unknown bit.
+
+The reset bench starts with every register, memory word, reset and input
+unknown and the clocks running (``clk`` 1.0 ns, ``ring_clk`` 10 ns, ``tck``
+40 ns, at odd phases). After four ``clk`` cycles every reset is asserted for
+its minimum length of the interface's section 1, and from then on the valids
+and controls are idle (``scan_en`` and ``test_mode`` 0, ``tms`` 1, results
+taken) while all data stays unknown. After the last release the bench runs
+40 cycles of its slowest clock. An output fails if it is unknown or high
+impedance at any sample. The samples are taken just before every rising
+edge of the output's clock, from the fourth edge after its reset is asserted
+to the end of the run, because the reset takes effect by the third edge.
+``tdo``, which ``trst_n`` clears at once, is sampled from the first ``tck``
+edge. The outputs checked are listed below.
+
+=====  ====================================================  ==============
+Level  Outputs                                               Reset
+=====  ====================================================  ==============
+slice  ``req_ready``, ``res_valid``, ``tile_ar_valid``,      ``rst_n``
+       ``tile_r_ready``, ``bist_drained``, ``bist_busy``,
+       ``bist_fail``
+slice  ``fsw_out_valid``                                     ``fsw_rst_n``
+slice  ``ring_out_valid``                                    ``ring_rst_n``
+top    ``req_ready``, ``res_valid``, ``axi_arvalid``,        ``rst_n``
+       ``axi_rready``
+top    ``fsw_out_valid``                                     ``fsw_rst_n``
+top    ``ring_out_valid``                                    ``ring_rst_n``
+top    ``tdo``                                               ``trst_n``
+=====  ====================================================  ==============
+
+The make targets are below. Each run takes under 30 s on four threads.
+
+==============================  ============================================
+Target                          Run
+==============================  ============================================
+``scan_shift_slice``            trace and scan shift of the slice
+``scan_shift_top``              trace and scan shift of the top
+``four_state_slice``            reset check of the slice
+``four_state_top``              reset check of the top
+``scan_shift_cases``            the scan inputs of the middle flops of
+                                chains 0 and 1 crossed in a copy of each
+                                level's own netlist (the top's in its
+                                spine). Passes only if the trace stops at
+                                that flop of chain 0 and the simulation
+                                fails on chains 0 and 1 alone
+``four_state_cases``            ``rst_n`` held low for less than a ``clk``
+                                period between two rising edges, at each
+                                level. Passes only if the check fails and
+                                every unknown output belongs to ``rst_n``
+==============================  ============================================
+
+Neither check sees timing, so hold on the chains is left to static timing.
+The shift never captures (``scan_en`` stays 1), so capture paths and the
+reset bypass of ``test_mode`` are not exercised. ``fsw_out_valid`` clears on
+any cycle in which ``fsw_in_valid`` is low, so the reset check cannot tell
+whether ``fsw_rst_n`` acted. The reset check sees the idle reset state only,
+and resets in mid-traffic are left to the benches.

@@ -154,9 +154,11 @@
       base[k]       = load_edges[k].size();
     end
     gen_every = 1024;
+    $display("FIGURE full_load_from_ns %0d", longint'($realtime));
     for (int k = 0; k < SLICES; k++)
       while (load_edges[k].size() < base[k] + 4)
         @(posedge clk);
+    $display("FIGURE full_load_to_ns %0d", longint'($realtime));
     lowest = 1000;
     for (int k = 0; k < SLICES; k++) begin
       first = base[k] + 1;
@@ -443,6 +445,28 @@
     tap_moves(16'b01, 2);
     if (captured[31:0] !== TAP_IDCODE)
       fail($sformatf("IDCODE through Pause-DR read %h", captured[31:0]));
+
+    // Pause-IR in the middle of an instruction scan, and a data scan that
+    // leaves Capture-DR straight for Exit1-DR
+    note("Pause-IR in the middle of an instruction scan");
+    tap_ir(IR_BYPASS);
+    tap_moves(16'b0011, 4);
+    for (int i = 0; i < 2; i++) begin
+      logic bit_out;
+      tap_clock(i == 1, IR_IDCODE[i], bit_out);
+    end
+    tap_moves(16'b0100, 4);
+    if (tap_state != TAP_SHIFT_IR)
+      fail("Pause-IR path did not return to Shift-IR");
+    for (int i = 2; i < 4; i++) begin
+      logic bit_out;
+      tap_clock(i == 3, IR_IDCODE[i], bit_out);
+    end
+    tap_moves(16'b01, 2);
+    tap_moves(16'b01101, 5);
+    tap_dr(128'd0, 32, captured);
+    if (captured[31:0] !== TAP_IDCODE)
+      fail($sformatf("IDCODE loaded through Pause-IR read %h", captured[31:0]));
 
     // trst_n in the middle of a scan, with tck running
     note("trst_n in the middle of a scan, with tck running");
