@@ -21,6 +21,13 @@ set tap_master TAPCELL_ASAP7_75t_R
 # The slow corner alone is read until the clock tree is built.
 set corner SS
 
+# The kit ships a later release of some groups beside the first, with other
+# delays. Sign-off reads the first, so layout does too.
+proc kit_liberty {group tag corner} {
+  global platform
+  return [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]] 0]
+}
+
 # Each level's settings name the views of the blocks it places (block_lefs,
 # block_libs) and the cells it keeps out (dont_use).
 proc read_kit {} {
@@ -35,7 +42,7 @@ proc read_kit {} {
   foreach vt $thresholds {
     set tag [dict get {L LVT R RVT SL SLVT} $vt]
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+      read_liberty [kit_liberty $group $tag $corner]
     }
   }
   foreach lib $block_libs {
@@ -63,7 +70,7 @@ proc read_kit_corners {corners} {
     foreach vt $thresholds {
       set tag [dict get {L LVT R RVT SL SLVT} $vt]
       foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+        read_liberty -corner $corner [kit_liberty $group $tag $corner]
       }
     }
     foreach lib [block_libs_at $corner] {

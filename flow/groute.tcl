@@ -20,6 +20,11 @@ global_route -congestion_report_file $reports/7_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 set_opt_config -area_per_period $area_per_period
 global_route -start_incremental
+
+# The trees are evened out on their global routes first: on the top's 1 mm
+# spine, routed trunks left 130 ps of skew between branches that the tree
+# builder had balanced on its wire estimate.
+repair_clock_tree -max_skew $cts_max_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -26,7 +26,7 @@ foreach macro {fakeram_256x64 fakeram7_256x32} {
 }
 foreach tag {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib*]] 0]
   }
 }
 foreach macro {fakeram_256x64 fakeram7_256x32} {

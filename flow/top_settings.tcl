@@ -12,7 +12,13 @@ set views        $::env(SLICE_VIEWS)
 set slice_master smp_slice
 set block_lefs   [list $views/$slice_master.lef]
 set block_libs   [list $views/${slice_master}_slow.lib]
-set dont_use     {}
+# As in the slice: no flop without a scan twin, no latch, and the kit's
+# smallest cells stay out for the router.
+set dont_use {
+  DFFHQx4_* DFFLQx4_* DFFLQNx*_* DFFASRHQNx1_* DHLx*_* DLLx*_*
+  SDFL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  *x1p*_ASAP7* *xp*_ASAP7*
+}
 
 # ---------------------------------------------------------------------------
 # Floorplan
