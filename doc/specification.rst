@@ -1512,7 +1512,7 @@ full-load activity, which must fail, and runs the cases of section 11.6.
 ------------------------------------
 
 Full load is the rebuild phase of a workload run, in which every slice takes
-a sample in every cycle it can and rebuilds a tile every 1,024 samples. The
+a sample whenever it is ready and rebuilds a tile every 1,024 samples. The
 workload runs of both benches print its bounds as ``full_load_from_ns`` and
 ``full_load_to_ns``. The whole run also holds the first slot loads, the
 steady phase without builds and the final drain, which lower its average
@@ -1521,19 +1521,21 @@ sign-off power check of each level therefore takes a fixed window inside the
 phase, given in that level's sign-off configuration as ``[power] from_ns``
 and ``to_ns``. The windows are listed below.
 
-=======  ======================  ======================  =====================
-Level    Phase                   Window                  Rebuild periods
-=======  ======================  ======================  =====================
-Slice    3,499 to 13,514 ns      3,510 to 13,500 ns      9.0 of 1,113 cycles
-Top      3,534 to 3,560 ns, to   3,575 to 6,855 ns       2.9 of 1,113 cycles
-         6,872 to 6,898 ns
-=======  ======================  ======================  =====================
+=======  ===================  ===================  ===================  ==============
+Level    Phase start (ns)     Phase end (ns)       Window (ns)          Periods
+=======  ===================  ===================  ===================  ==============
+Slice    3,499                13,514               3,510 to 13,500      8.98
+Top      3,534 to 3,560       6,872 to 6,898       3,575 to 6,855       2.95
+=======  ===================  ===================  ===================  ==============
+
+A period is one rebuild, 1,024 samples at the measured 920 samples per
+1,000 cycles (1,113 cycles).
 
 The slice bench draws its stimulus from its own generator, so its phase is
 the same in every simulator and from every seed. The top bench draws the
 fabric latency from ``$urandom``, which moves the phase by up to 26 ns. The
-top row gives the range over 100 simulator seeds, and the window keeps 15 ns
-inside the latest start and the earliest end. The power scripts read the
+top row gives the range over 100 simulator seeds, and the window keeps at
+least 15 ns inside the latest start and the earliest end. The power scripts read the
 full-load window from the top's sign-off configuration and fail when it
 names none, or when the window leaves the phase of their own run.
 
@@ -1545,7 +1547,7 @@ and no bank is counted below its own duty. The duties over the slice's
 window are given below.
 
 ===================  =====  ===========  ===========  =====================
-Macro                Banks  Mean duty    Busiest      Sign-off power
+Macro                Banks  Mean duty    Busiest      Bank power
 ===================  =====  ===========  ===========  =====================
 ``fakeram7_256x32``  12     0.960        0.971        1.456 mW
 ``fakeram_256x64``   4      0.971        0.976        2.439 mW
@@ -1553,12 +1555,21 @@ Macro                Banks  Mean duty    Busiest      Sign-off power
 
 The top holds no banks of its own. Each slice there counts with the power
 of the slice's own sign-off run, so the top's configuration gives the window
-alone. Over the top's window the banks of all eight slices show the same
-duty within 0.001. ``make power_banks`` traces the slice bench over the
-slice's window and fails where the bank power in the slice's sign-off
-configuration differs from the measurement by more than 0.01 mW. Its cases
-are a window that opens at 0 ns, over the first loads, and bank power at
-full duty. Both must be refused.
+alone. Over the top's window the 128 banks show the mean and busiest duties
+of the slice bench within 0.001.
+
+The kit's bank views carry power of their own, mostly on the clock pin
+(about 2.8 mW a bank at the typical corner, whatever the enable), and the
+sign-off check adds the bank power above to it. The drop analysis therefore
+takes about 4.3 mW for each 256x32 bank and 5.3 mW for each 256x64 bank,
+more than the requirement counts. The views are used as the kit gives them,
+so the static drop is an overestimate on this account.
+
+``make power_banks`` traces the slice bench over the slice's window and
+fails where the bank power in the slice's sign-off configuration differs
+from the measurement by more than 0.01 mW. ``make power_case`` also gives
+the window check a window that opens at 0 ns, over the first loads, and the
+bank check bank power at full duty, and both must be refused.
 
 12. Verification
 ================

@@ -1,15 +1,17 @@
 # ===========================================================================
-# power.mk  Full-load, idle and two-of-eight power of the top
+# power.mk  Full-load, idle and two-of-eight power, and bank power
 # ===========================================================================
 
 POWER_DIR ?= $(or $(BUILD),build)/power
 
 # Netlists and parasitics of sign-off's runs. Before routing, POWER_STAGE=placed
-# takes the placed netlists, and without SPEF the figures carry pin loads alone.
+# takes the placed netlists without SPEF, so the figures carry pin loads alone.
 POWER_STAGE ?= final
 ifeq ($(POWER_STAGE),placed)
 POWER_TOP_NETLIST     ?= $(or $(BUILD),build)/smp_top/5_place.v
 POWER_SLICE_NETLIST   ?= $(or $(BUILD),build)/smp_slice/5_place.v
+POWER_TOP_SPEF        ?=
+POWER_SLICE_SPEF      ?=
 endif
 POWER_SIGNOFF         ?= $(or $(BUILD),build)/signoff
 POWER_TOP_NETLIST     ?= $(POWER_SIGNOFF)/smp_top/layout/final.v
@@ -161,13 +163,17 @@ power_case: $(POWER_WINDOWS:%=$(POWER_DIR)/%.saif) tests/power/power.tcl $(POWER
 	@if python3 tests/power/window.py --log $(POWER_DIR)/workload.bench.log --config $(POWER_WINDOW_CASE) \
 	  --phase $(POWER_PHASE) > $(POWER_DIR)/case/window.log 2>&1; then \
 	  echo "FAIL  $(POWER_WINDOW_CASE): the window check took a window outside the full-load phase"; exit 1; \
-	else \
+	elif grep -q "^Error: the window .* is not inside the phase" $(POWER_DIR)/case/window.log; then \
 	  echo "PASS  $(POWER_WINDOW_CASE): the window check refused it"; sed -n '/^Error/p' $(POWER_DIR)/case/window.log; \
+	else \
+	  echo "FAIL  $(POWER_WINDOW_CASE): the window check failed for another reason"; cat $(POWER_DIR)/case/window.log; exit 1; \
 	fi
 	@if $(call bank_power,$(POWER_BANK_CASE)) > $(POWER_DIR)/case/banks.log 2>&1; then \
 	  echo "FAIL  $(POWER_BANK_CASE): the bank check took bank power at full duty"; exit 1; \
-	else \
+	elif grep -q "^Error: .* gives macro_mw\..* mW, measured" $(POWER_DIR)/case/banks.log; then \
 	  echo "PASS  $(POWER_BANK_CASE): the bank check refused it"; sed -n '/^Error/p' $(POWER_DIR)/case/banks.log; \
+	else \
+	  echo "FAIL  $(POWER_BANK_CASE): the bank check failed for another reason"; tail -n 20 $(POWER_DIR)/case/banks.log; exit 1; \
 	fi
 	@if $(call power_run,$(POWER_DIR)/case,$(POWER_CASE_FILE)) > $(POWER_DIR)/case/power.log 2>&1; then \
 	  echo "FAIL  $(POWER_CASE_FILE): the check passed full-load activity as idle"; exit 1; \

@@ -1180,6 +1180,13 @@ module smp_slice_tb;
     gen_period  = -1;
     gen_mode    = GEN_REFILL;
     gen_left    = 9 * 1024 + 9;
+    $display("FIGURE full_load_from_ns %0d", longint'($realtime));
+    fork
+      begin
+        wait (gen_left == 0);
+        $display("FIGURE full_load_to_ns %0d", longint'($realtime));
+      end
+    join_none
     wait_results(40000);
     gen_mode = GEN_NONE;
     first = result_cycle_log[1024];

@@ -1,5 +1,5 @@
 // ===========================================================================
-// activity_window.sv  Switching activity of the top in one window
+// activity_window.sv  Switching activity of a bench in one window
 // ===========================================================================
 
 `timescale 1ns/1ps

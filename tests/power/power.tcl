@@ -67,6 +67,9 @@ if {[file exists $slice_spef] && [file exists $top_spef]} {
   }
   read_spef $top_spef
   set parasitics "from SPEF"
+} elseif {$slice_spef eq "" && $top_spef eq ""} {
+  puts "Note: no SPEF is read with the placed netlists, so wires add no load"
+  set parasitics "none (pin loads only)"
 } elseif {![file exists $slice_spef] && ![file exists $top_spef]} {
   puts "Note: no SPEF at $slice_spef and $top_spef, so wires add no load"
   set parasitics "none (pin loads only)"
