@@ -60,6 +60,26 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches at the end of every scan segment, open while its clock is low, so that the next segment or the scan output takes the last bit half a cycle later."
 
+[[allow]]
+what   = "constant_output"
+names  = ["tile_ar_addr[0]", "tile_ar_addr[1]", "tile_ar_addr[2]", "tile_ar_addr[3]", "tile_ar_addr[4]", "tile_ar_addr[5]", "tile_ar_addr[6]", "tile_ar_addr[7]", "tile_ar_addr[8]", "tile_ar_addr[9]"]
+reason = "A tile fetch starts on a 1 KiB tile, so bits 9:0 of its address are zero (interface, tile fetch ports)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["req_data[72]", "req_data[73]", "req_data[74]", "req_data[75]", "req_data[76]", "req_data[77]", "req_data[78]", "req_data[79]", "req_data[80]", "req_data[81]", "req_data[82]", "req_data[83]", "req_data[84]", "req_data[85]", "req_data[86]", "req_data[87]", "req_data[88]", "req_data[89]", "req_data[90]", "req_data[91]", "req_data[92]"]
+reason = "Request bits 92:72 are reserved and ignored (interface, request format)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["tile_r_data[30]", "tile_r_data[31]", "tile_r_data[62]", "tile_r_data[63]", "tile_r_data[94]", "tile_r_data[95]", "tile_r_data[126]", "tile_r_data[127]", "tile_r_data[158]", "tile_r_data[159]", "tile_r_data[190]", "tile_r_data[191]", "tile_r_data[222]", "tile_r_data[223]", "tile_r_data[254]", "tile_r_data[255]"]
+reason = "Each pixel of a tile beat uses bits 29:0 of its 32-bit word, and bits 31:30 are ignored (specification, tile format)."
+
+[[allow]]
+what   = "unread_input"
+names  = ["tile_r_last"]
+reason = "The tile builder counts the 32 beats of its burst, so the last-beat flag is not used (specification, tile build)."
+
 # ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
@@ -111,8 +131,15 @@ from   = ["rst_n"]
 modes  = ["func", "bist"]
 reason = "Held at 0, test_mode selects the synchronized core reset in every register's reset gating; the raw rst_n is left only in a redundant consensus term of that gating, which cannot change a register."
 
-[[crossing]]
-scheme = "other"
-from   = ["rst_n", "fsw_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "In test mode the resets bypass their synchronizers by design, and the tester holds them inactive while the chains shift."
+# ---------------------------------------------------------------------------
+# Power: full-load window of the workload run, bank power for IR
+# ---------------------------------------------------------------------------
+# The window lies inside the workload's rebuild phase, which the bench marks
+# as full_load_from_ns and full_load_to_ns. Each bank kind draws the
+# requirement's full-duty power times its busiest bank's enable duty in that
+# window (0.9704 and 0.9758).
+[power]
+from_ns = 3510
+to_ns   = 13500
+macro_mw.fakeram7_256x32 = 1.456
+macro_mw.fakeram_256x64  = 2.439

@@ -56,3 +56,92 @@ reason = "ack is always seen low in START, so the wait arm of this test is unrea
 module = "smp_ring_master"
 text   = ["end else if (!spine_ack_sync) begin"]
 reason = "The spine's ack is always seen low in SPINE_REQ, so the wait arm of this test is unreachable, and the exclusion takes the covered arm of the line with it. A spine access leaves SPINE_DROP only once ack is seen low, and after a ring reset a packet needs at least its 4 reset cycles and 8 stop hops to come back for the spine, while the spine registers drop ack a few clk cycles after req falls."
+
+# ---------------------------------------------------------------------------
+# Scan, inserted after synthesis
+# ---------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "The spine's flops are swapped for scan flops after the floorplan and stitched by location after a first placement, each chain's spine segment ending in a lockup latch ahead of slice 0. The RTL runs the scan ports straight through the slices."
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "Lockup latches at the end of every scan segment, open while its clock is low, so that the next segment takes the last bit half a cycle later."
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bist_ctrl.done", "u_bist_ctrl.failed", "u_bist_ctrl.running", "u_bist_ctrl.tap_ack", "u_ring_master.spine_req", "u_ring_master.tap_ack", "u_ring_master.tap_busy", "u_spine_regs.ring_ack", "u_tap.bist_req", "u_tap.ring_req"]
+reason = "Requests, acknowledges and status of the four-phase handshakes between tck, ring_clk and clk, each into a two-flop synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.sync_n"]
+reason = "The ring master sees whether the spine is in reset through a two-flop synchronizer, so that an access to it in reset ends with an error."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_tap.ring_packet", "u_ring_master.tap_request", "u_ring_master.tap_data", "u_ring_master.tap_err"]
+reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer."
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_master.loop_out_data", "u_spine_regs.ring_err", "u_spine_regs.ring_rdata"]
+reason = "Request and response of a spine register access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.meta_n"]
+reason = "Core reset into the spine's two-flop synchronizer."
+
+[[crossing]]
+scheme = "reset"
+from   = ["fsw_rst_n"]
+to     = ["u_entry_reset.meta_n", "u_exit_reset.meta_n"]
+reason = "Frame-store reset into the two-flop synchronizers of the bus end stages."
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.meta_n"]
+reason = "Ring reset into the ring master's two-flop synchronizer."
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "fsw_rst_n", "ring_rst_n"]
+to     = ["g_slice[*].u_slice.rst_n", "g_slice[*].u_slice.fsw_rst_n", "g_slice[*].u_slice.ring_rst_n"]
+reason = "Each slice takes the three resets into its own two-flop synchronizers, which the slice's own crossing check judges."
+
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "The TAP's state, instruction and data registers reset asynchronously from trst_n, as the test access port standard asks; tck is stopped or TMS held high around it."
+
+# Synthesis folds the reset synchronizer's test bypass into the reset gating
+# of each register with a redundant consensus term, so rst_n stays in those
+# cones although test_mode, held low, selects the synchronizer's output. The
+# equivalence of the final netlist with the RTL covers that selection.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func", "bist"]
+reason = "Held at 0, test_mode selects the synchronized core reset in every register's reset gating; the raw rst_n is left only in a redundant consensus term of that gating, which cannot change a register."
+
+# ---------------------------------------------------------------------------
+# Power: full-load window of the workload run
+# ---------------------------------------------------------------------------
+# Inside the workload's rebuild phase, which the bench marks as
+# full_load_from_ns and full_load_to_ns, with 15 ns to spare over 100 seeds.
+# The banks' power comes with each slice's own run.
+[power]
+from_ns = 3575
+to_ns   = 6855
