@@ -54,9 +54,11 @@ proc ungated_from {net root} {
 # Each detached pin gets a buffer of its own, fed from the net that feeds the
 # nearest ungated leaf of the register tree, so that the bank's clock
 # arrives with the registers' (one buffer from that net, as theirs) and its
-# pin load stays off the leaves. The buffer stands beside the leaf's, which
-# keeps the feeding net short; its own wire runs to the bank. A leaf drives register clock pins and no
-# further clock buffer.
+# pin load stays off the leaves. The buffer stands halfway between the
+# leaf's buffer and the bank's pin, so that neither its input nor its output
+# wire is long enough to slow the clock edge past its limit (placed at the
+# bank, 78 ps at its input; beside the leaf, 94 ps at the bank). A leaf
+# drives register clock pins and no further clock buffer.
 proc attach_macro_clocks {detached buffer_master} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
@@ -134,7 +136,7 @@ proc attach_macro_clocks {detached buffer_master} {
     }
     $iterm connect $net
     lassign [[$leaf_buffer findITerm A] getAvgXY] ok lx ly
-    $buffer setLocation $lx $ly
+    $buffer setLocation [expr {($lx + $x) / 2}] [expr {($ly + $y) / 2}]
     $buffer setPlacementStatus PLACED
     lappend report [list [[$iterm getInst] getName] [$feed getName] $best_distance]
     incr count

@@ -17,7 +17,13 @@ set block_libs_by_corner [dict create \
 set cts_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root         BUFx12f_ASAP7_75t_SL
 set cts_max_skew     40
-set clock_wire_layer M5
+
+# The trunks along the 1 mm spine run on M6 and M7 alone, and the tree is
+# built on M6's resistance. Built on M5's estimate and routed on M4 to M7
+# through the spine's crowded rows, with their wide rule dropped there, the
+# trunks came out 200 ps apart between branches.
+set clock_layers     M6-M7
+set clock_wire_layer M6
 set setup_margin     30
 set hold_margin      10
 set area_per_period  20
