@@ -55,7 +55,7 @@ $(2)/$(5).odb: $(2)/.digest/$(4)
 	$(if $(8),@cat $(2)/reports/$(8))
 endef
 
-.PHONY: all synth floorplan pdn scan place cts groute route eco final equivalence early function function_slice function_top test clean FORCE
+.PHONY: all synth floorplan pdn scan place cts groute route eco final equivalence early function function_slice function_top test test_function test_layout clean FORCE
 FORCE:
 
 all: place
@@ -137,11 +137,27 @@ function_top:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The benches and mutants, the slice through placement with its stage
-# checks, equivalence of the placed netlist, the early sign-off of both
-# levels on their placed designs, and the floorplan targets with the cases
-# that must fail them.
-test: function place equivalence early top_place top_early check_floorplan check_floorplan_cases top_check_floorplan
+# Two branches run side by side. One runs the benches, mutants and coverage
+# of both levels under sign-off. The other, one step at a time since its
+# steps share checkpoints, takes both levels through placement with their
+# stage checks, equivalence of the placed slice, the early sign-off and the
+# floorplan targets with the cases that must fail them, then both levels to
+# GDS and the netlist simulations of the final netlists. The target checks
+# then read the routed layouts and the benches' figures.
+CI_FUNCTION_OUT := $(BUILD)/signoff
+
+test: test_function test_layout
+	$(MAKE) targets_slice targets_top targets_cases SLICE_DB=$(SLICE)/9_final.odb \
+	  SLICE_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_slice.function/report.json \
+	  TOP_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_top.function/report.json
+
+test_function: function coverage_slice coverage_top
+
+test_layout:
+	$(MAKE) -j1 place equivalence early top_place top_early check_floorplan check_floorplan_cases top_check_floorplan
+	$(MAKE) -j1 layout_all
+	$(MAKE) -j1 scan_shift_slice scan_shift_top scan_shift_cases four_state_slice four_state_top four_state_cases \
+	  gds_case SLICE_DB=$(SLICE)/9_final.odb
 
 clean:
 	rm -rf $(SLICE)

@@ -1,7 +1,7 @@
 # ---------------------------------------------------------------------------
 # smp_top.toml  Sign-off configuration of the sampler top level
 # ---------------------------------------------------------------------------
-include = ["signoff/smp_top.limits.toml", "signoff/smp_top.ports.toml"]
+include = ["signoff/smp_top.limits.toml", "signoff/smp_top.ports.toml", "signoff/smp_top.bumps.toml"]
 design  = "designs/smp_top.json"
 
 [files]

@@ -1,0 +1,32 @@
+# ===========================================================================
+# signoff.mk  Both levels from RTL to GDS, sign-off and own checks
+# ===========================================================================
+
+SIGNOFF_DIR ?= $(BUILD)/signoff
+
+.PHONY: signoff layout_all own_checks bump_sources
+
+# The slice is built and signed off first; the top is placed on the routed
+# slice's views and signed off on its GDS.
+layout_all:
+	$(MAKE) final slice_gds
+	$(MAKE) top_final top_gds SLICE_DB=$(SLICE)/9_final.odb
+	$(MAKE) bump_sources SLICE_DB=$(SLICE)/9_final.odb
+
+# The top's supply feed points follow its power grid; the committed file is
+# written again, so a change shows in the checkout.
+bump_sources: $(BUILD)/smp_top/3_pdn.odb
+	python3 flow/bump_sources.py $(BUILD)/smp_top/reports/3_pdn_bumps.csv signoff/smp_top.bumps.toml
+
+own_checks:
+	$(MAKE) targets_slice targets_top targets_cases
+	$(MAKE) scan_shift_slice scan_shift_top scan_shift_cases
+	$(MAKE) four_state_slice four_state_top four_state_cases
+	$(MAKE) flat_timing flat_timing_case
+	$(MAKE) power_figures power_banks power_case
+	$(MAKE) gds_case SLICE_DB=$(SLICE)/9_final.odb
+
+signoff: layout_all
+	signoff run signoff/smp_slice.toml --out $(SIGNOFF_DIR)/smp_slice -j $(THREADS)
+	signoff run signoff/smp_top.toml --out $(SIGNOFF_DIR)/smp_top -j $(THREADS)
+	$(MAKE) own_checks
