@@ -1682,10 +1682,11 @@ Run               Stimulus and checks                                           
 ``reset_fsw``     ``fsw_rst_n`` alone, 4 to 6 cycles, while the core samples.    S3, S4
                   The bus is written until the second edge after assertion
                   and from the fourth edge after release, and each write must
-                  leave one cycle later. With the core idle, ``scan_en`` and
-                  then ``test_mode`` turn every clock gate on, and in test
-                  mode ``rst_n`` and ``fsw_rst_n`` must clear ``req_ready``
-                  and ``fsw_out_valid`` before the next edge
+                  leave one cycle later. With the core idle, ``test_mode``
+                  turns every clock gate on, and in test mode ``rst_n`` and
+                  ``fsw_rst_n`` must clear ``req_ready`` and
+                  ``fsw_out_valid`` before the next edge. ``scan_en`` stays
+                  low, since in the scan netlist it shifts the chains
 ``reset_ring``    ``ring_rst_n`` alone at twelve offsets into a register
                   access, then an access at the first edge allowed after
                   the release, while the core samples

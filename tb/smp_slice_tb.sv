@@ -1491,11 +1491,11 @@ module smp_slice_tb;
     gen_left = 0;
     wait_idle();
 
-    // Either test enable turns every clock gate on, so the stage takes data without valid
-    fsw_mode = 2;
-    scan_en  = 1'b1;
-    step(12);
-    scan_en   = 1'b0;
+    // test_mode turns every clock gate on, so the stage takes data without
+    // valid. scan_en is left low: in the scan netlist it also shifts every
+    // flop's scan input, so the ports would show chain data; the scan shift
+    // simulation covers the gates in shift.
+    fsw_mode  = 2;
     test_mode = 1'b1;
     step(12);
 
