@@ -18,7 +18,7 @@ SYNTH_SETTINGS     = $(MACROS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_LATE_
 # ---------------------------------------------------------------------------
 # Layout (laypnr, running the OpenROAD scripts in flow/)
 # ---------------------------------------------------------------------------
-LAYOUT = laypnr -no_init -no_splash -threads $(THREADS) -exit
+LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # ---------------------------------------------------------------------------
 # Simulation (Poppy)
