@@ -7,6 +7,10 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 THREADS ?= 4
+
+# Synthesis and layout repeat exactly only at one thread count, so theirs is
+# fixed; THREADS serves sign-off runs, simulation and equivalence.
+FLOW_THREADS := 8
 BUILD   := build
 SLICE   := $(BUILD)/smp_slice
 
@@ -50,7 +54,7 @@ $(2)/.digest/$(4): $(7) FORCE
 $(2)/$(5).odb: $(2)/.digest/$(4)
 	@mkdir -p $(2)/logs
 	@echo "layout: $(6)"
-	@DESIGN=$(1) BUILD_DIR=$(2) SDC_FILE=$(3) SLICE_VIEWS=$$(SLICE_VIEWS) THREADS=$$(THREADS) \
+	@DESIGN=$(1) BUILD_DIR=$(2) SDC_FILE=$(3) SLICE_VIEWS=$$(SLICE_VIEWS) THREADS=$$(FLOW_THREADS) \
 	  $$(LAYOUT) $(6) > $(2)/logs/$(5).log 2>&1 || { tail -n 40 $(2)/logs/$(5).log; exit 1; }
 	$(if $(8),@cat $(2)/reports/$(8))
 endef
@@ -72,7 +76,7 @@ $(SLICE)/1_synth.v: $(SLICE)/.digest/synth
 	@mkdir -p $(SLICE)/logs $(SLICE)/reports
 	@echo "synthesis: smp_slice"
 	@DESIGN=smp_slice SYNTH_DIR=$(SLICE) REPORT_DIR=$(SLICE)/reports SDC_FILE=$(SLICE_SDC) \
-	  RTL_FILES="$(SLICE_RTL)" THREADS=$(THREADS) \
+	  RTL_FILES="$(SLICE_RTL)" THREADS=$(FLOW_THREADS) \
 	  $(SYNTHESIZE) > $(SLICE)/logs/1_synth.log 2>&1 || { tail -n 40 $(SLICE)/logs/1_synth.log; exit 1; }
 	@cat $(SLICE)/reports/1_synth_vt.rpt
 

@@ -33,7 +33,7 @@ $(TOP)/1_synth.v: $(TOP)/.digest/synth
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	@echo "synthesis: smp_top"
 	@DESIGN=smp_top SYNTH_DIR=$(TOP) REPORT_DIR=$(TOP)/reports SDC_FILE=$(TOP_SDC) \
-	  RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=smp_slice MACROS= THREADS=$(THREADS) \
+	  RTL_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=smp_slice MACROS= THREADS=$(FLOW_THREADS) \
 	  $(SYNTHESIZE) > $(TOP)/logs/1_synth.log 2>&1 || { tail -n 40 $(TOP)/logs/1_synth.log; exit 1; }
 	@test "$$(grep -c '^ *smp_slice ' $@)" -eq 8 || { echo "Error: the netlist does not hold the 8 slices as black boxes"; rm -f $@; exit 1; }
 
@@ -50,7 +50,7 @@ $(SLICE_VIEW_FILES) &: $(TOP)/.digest/abstract
 	@mkdir -p $(TOP)/logs $(SLICE_VIEWS)
 	@for corner in SS TT FF; do \
 	  echo "layout: flow/top_abstract.tcl at $$corner"; \
-	  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_CORNER=$$corner THREADS=$(THREADS) \
+	  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_DB=$(SLICE_DB) SLICE_SDC=$(SLICE_SDC) SLICE_CORNER=$$corner THREADS=$(FLOW_THREADS) \
 	    $(LAYOUT) flow/top_abstract.tcl > $(TOP)/logs/1_abstract_$$corner.log 2>&1 || { tail -n 40 $(TOP)/logs/1_abstract_$$corner.log; exit 1; }; \
 	done
 
