@@ -1296,10 +1296,12 @@ the west end over the TAP and the ring master, the clocks, resets and the
 AXI port at the middle, and ``scan_out`` at the east end.
 
 The grid has M1 and M2 rails in the spine, the end columns and the strip,
-and M7
-straps (0.544 um wide, 10.8 um pitch) that join the rails and drop onto the
-slices' M6 block pins. Over them lies an M8 and M9 mesh of VDD and VSS
-pairs, 1.6 um wide and 8 um apart, at a pitch of 25 um. The bumps stand on
+and M7 straps (0.544 um wide, 10.8 um pitch, the first pair in the middle
+of the west column) that join the rails and drop onto the slices' M6 block
+pins. Over the slices a second set of M7 pairs stands between them, at
+5.4 um, where no rail needs a via stack. Over them lies an M8 and M9 mesh of
+VDD and VSS pairs, 2 um wide and 2 um apart, six pairs to a bump pitch
+(8.33 um). The bumps stand on
 a 50 um pitch centred on the die, VDD and VSS alternating in a
 checkerboard, and each row and column of bumps has a pair right under it,
 so that each 16 um pad covers a strap of its own net. The M9 straps are the

@@ -36,7 +36,7 @@ set bump_x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
 set bump_y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
 
 # A pair's straps stand half a pair apart on either side of the bump.
-set pair_pitch [expr {$bump_pitch / 2}]
+set pair_pitch [expr {$bump_pitch / $mesh_pairs}]
 set half_pair  [expr {($mesh_width + $mesh_spacing) / 2}]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
@@ -49,7 +49,7 @@ set m8_offset [expr {fmod($bump_y0 - $half_pair - $core_y, $pair_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $pair_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $pair_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
@@ -63,7 +63,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # The M7 straps drop onto each slice's M6 block pins.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -orient R0
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {$m7_pitch / 2}] \
+  -offset [expr {$m7_offset + $m7_pitch / 4}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M7 M8}
 
 pdngen
 

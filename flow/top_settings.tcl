@@ -50,15 +50,26 @@ set tap_distance  25
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
-# M7 straps join the slices' M6 block pins and the spine's rails. M8 and M9
-# carry supply pairs, one pair under each row and column of bumps and one
-# between, so that every 16 um pad covers a strap of its own net.
+# M7 straps join the slices' M6 block pins and the spine's rails; over the
+# slices, where no rail needs a via stack, a second set stands between
+# them. M8 and M9 carry 2 um supply pairs, six to a bump pitch, one pair
+# under each row and column of bumps, so that every 16 um pad covers a strap
+# of its own net. With the slices' 93.5 mW each, pairs of 1.6 um twice to a
+# bump pitch and no second M7 set read 6.7% of static drop against the top's
+# 1.9% share; the drop was in the mesh and the M7 straps over the slices.
 set rail_width    0.018
 set m7_width      0.544
 set m7_spacing    0.288
 set m7_pitch      10.8
-set mesh_width    1.6
-set mesh_spacing  6.4
+# The first pair stands in the middle of the west column's rows, so that no
+# rail there is more than 5.5 um from a strap of its net. With the first
+# pair at the column's outer edge, the cells at its slice side sat 9.5 um of
+# rail from it and read 2.6% of static drop at 7.5 mW. A pair every 5.4 um
+# would do the same everywhere, but its via stacks overflowed the spine.
+set m7_offset     4.82
+set mesh_width    2.0
+set mesh_spacing  2.0
+set mesh_pairs    6
 set bump_pitch    50.0
 set bump_pad      16.0
 

@@ -77,7 +77,7 @@ $(call top_stage,cts,6_cts,$(TOP)/5_place.odb flow/top_settings_route.tcl flow/r
 top_route_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2),flow/$(1).tcl,\
   $(3) flow/$(1).tcl flow/route_common.tcl flow/top_settings_route.tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES),$(4)))
 
-$(call top_route_stage,groute,7_groute,$(TOP)/6_cts.odb,7_groute_summary.rpt)
+$(call top_stage,groute,7_groute,$(TOP)/6_cts.odb flow/route_common.tcl flow/top_settings_route.tcl,7_groute_summary.rpt)
 $(call top_route_stage,route,7_route,$(TOP)/7_groute.odb,7_route_summary.rpt)
 $(call top_route_stage,eco,8_eco,$(TOP)/7_route.odb,8_eco_summary.rpt)
 $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),final,9_final,flow/final.tcl,$(TOP)/8_eco.odb flow/final.tcl,))
