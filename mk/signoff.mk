@@ -30,3 +30,13 @@ signoff: layout_all
 	signoff run signoff/smp_slice.toml --out $(SIGNOFF_DIR)/smp_slice -j $(THREADS)
 	signoff run signoff/smp_top.toml --out $(SIGNOFF_DIR)/smp_top -j $(THREADS)
 	$(MAKE) own_checks
+
+# ---------------------------------------------------------------------------
+# Static IR maps from the sign-off runs
+# ---------------------------------------------------------------------------
+.PHONY: ir_pictures
+
+ir_pictures:
+	@mkdir -p doc/images
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_slice/ir/VDD.voltage.csv doc/images/smp_slice_ir_vdd.png 0.7 --width 480
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top/ir/VDD.voltage.csv doc/images/smp_top_ir_vdd.png 0.7 --step 2 --width 1600

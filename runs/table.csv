@@ -9,3 +9,12 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 002a,smp_slice,place,0.0665,0.0,-,-,-,8664.6,47579,002-both-levels-placed.rst
 002b,smp_top,place,0.0780,0.0,-,-,-,3934.0,24872,002-both-levels-placed.rst
 003,both,ci,-,-,-,-,-,-,-,003-ci-clean-clone.rst
+004a,smp_slice,cts,-0.0693,-9.539,-0.0422,-,-,-,57907,004-slice-routed.rst
+004b,smp_slice,eco,0.0150,0.0,0.0052,2,0,-,431582,004-slice-routed.rst
+004c,smp_slice,eco,0.0453,0.0,0.0069,-,0,-,428526,004-slice-routed.rst
+004d,smp_slice,eco,0.0405,0.0,0.0094,3,0,-,430855,004-slice-routed.rst
+005a,smp_top,route,-,-,-,-,3884,-,-,005-top-routed.rst
+005b,smp_top,route,-,-,-,-,966,-,-,005-top-routed.rst
+005c,smp_top,groute,-,-,-,GRT-0232,-,-,-,005-top-routed.rst
+005d,smp_top,eco,0.0457,0.0,0.0120,-,0,-,1310792,005-top-routed.rst
+005e,smp_top,eco,0.0290,0.0,0.0120,-,0,-,-,005-top-routed.rst

@@ -1,0 +1,22 @@
+name,figure,value
+smp_slice,bench_backlog_latency_cycles,68
+smp_slice,bench_build_absorb_cycles,75
+smp_slice,bench_build_steal_cycles,55
+smp_slice,bench_full_load_from_ns,3499
+smp_slice,bench_full_load_to_ns,13514
+smp_slice,bench_max_latency_cycles,14
+smp_slice,bench_refill_rate_milli,920
+smp_slice,bench_steady_rate_milli,1000
+smp_slice,cell_area_um2,9491.55
+smp_slice,core_area_um2,22225.6
+smp_slice,die_area_um2,31244.5
+smp_slice,excepted_endpoints,4336
+smp_slice,exceptions,30
+smp_slice,hold_slack_ns,0.008566
+smp_slice,max_delays_ns,6.5
+smp_slice,period_ns,1
+smp_slice,power_mw,93.4925
+smp_slice,setup_slack_ns,0.045186
+smp_slice,synth_cells,42727
+smp_slice,timed_endpoints,84905
+smp_slice,wire_length_um,511121
