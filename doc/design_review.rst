@@ -50,16 +50,16 @@ ID    Failing case                                       Severity  Fix          
 B1    The north macro row was 132.3 um wide against a    high      each row holds two EE, two EO, two OE and two OO       slice floorplan run with the macro
       120 um core                                                  banks, 115.6 um, flush with the core edges             legality check and the floorplan
                                                                                                                           target script
-B2    One IR source point per bump read 2.7% at the top  high      VDD and VSS bumps alternate on the 50 um array; each   sign-off IR check at both levels
-      against its 1.9% share                                       bump feeds points over its pad footprint               (not yet run)
-B3    Utilization sized from the first synthesis lands   medium    core sized for 50% of the placed and routed cells      floorplan target script on the
-      well over 50%                                                outside the macros, starting at 2.8 times the          placed slice (routed: not yet run)
+B2    One IR source point per bump read 2.7% at the top  high      VDD and VSS bumps alternate on the 50 um array; each   sign-off IR check at both levels,
+      against its 1.9% share                                       bump feeds points over its pad footprint               run 006
+B3    Utilization sized from the first synthesis lands   medium    core sized for 50% of the placed and routed cells      utilization target script on the
+      well over 50%                                                outside the macros, starting at 2.8 times the          routed slice, run 006
                                                                    synthesized area; macro clock pins on the register
                                                                    tree
-B4    About 3 um at each die end for some 300 bus wires  medium    end columns about 12 um wide hold the entry and exit   top global route (not yet run)
-                                                                   stages
+B4    About 3 um at each die end for some 300 bus wires  medium    end columns about 12 um wide hold the entry and exit   top global and detailed route,
+                                                                   stages                                                 run 005
 B5    Shift-mode hold misses on the slice-to-slice       medium    each slice chain ends in a lockup latch; ``scan_in``,  flat timing across the hierarchy
-      chain joints across the 12 um channels                       ``fsw_in`` and ``ring_in`` get minimum input budgets   at FF (not yet run)
+      chain joints across the 12 um channels                       ``fsw_in`` and ``ring_in`` get minimum input budgets   at FF, run 006
 ====  =================================================  ========  =====================================================  ===================================
 
 3. Ordinary operation

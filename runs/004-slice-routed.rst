@@ -6,7 +6,7 @@
 004 Slice routed to GDS, first pass
 ===================================
 
-The slice was taken from its placement (runs/002) through the new stages:
+The slice was taken from its placement (run 002) through the new stages:
 clock trees with repair at SS and FF together (``make cts``), global route
 with repair (``make groute``), detailed route (``make route``), repair on
 the extracted routes and fill (``make eco``), and the final database and
@@ -84,5 +84,5 @@ Worst clock slew, SS       n/a        n/a        62.2 ps
 =========================  =========  =========  =========
 
 Not run in these rounds: the benches on the netlist, mutants and coverage
-(in the whole run of runs/006). The banks' Liberty is typical only, so every
+(in the whole sign-off runs of run 006). The banks' Liberty is typical only, so every
 path through a bank is an estimate.

@@ -6,7 +6,7 @@
 005 Top routed to GDS, first pass
 =================================
 
-The top was rebuilt on views of the routed slice of runs/004 (LEF, and
+The top was rebuilt on views of the routed slice of run 004 (LEF, and
 Liberty at SS, TT and FF, each written in a session of its own from the
 slice's constraints without the outside drivers, with propagated clocks and
 extracted wires) and taken through the same stages as the slice
@@ -51,7 +51,7 @@ The drop was read with the grid fed over all of its M9 pin shapes. The
 configuration now feeds each bump at four points on the M9 straps under its
 16 um pad, from the power grid stage's bump map.
 
-005e. With the slice of runs/004d the global routes again left 200 ps of
+005e. With the slice of run 004d the global routes again left 200 ps of
 skew between the top's branches. The top's clock nets now run on M6 and M7
 alone, and the tree is built on M6's resistance. Global route then kept 142
 ps of skew on ``clk`` after evening out (``CTS-0929``) and hold repair put
@@ -59,10 +59,30 @@ in 4,974 buffers, but routing closed: +29.0 ps setup at SS, +12.0 ps hold at
 FF after repair on the routes. On that top, sign-off's electrical check passed
 with no slew over its limit.
 
+005f. Sign-off's IR check, with each slice counted at its own whole run's
+93.5 mW (755 mW in all), read 6.7% of static drop against the top's 1.9%
+share, worst at the slices' M6 pins (``g_slice[3]``, 46.8 mV), and 12.5 mV
+already in the spine under the first bump row::
+
+  fail drop/VDD: 6.6849 % (at most 1.9), 46.8 mV at g_slice[3].u_slice (466.965, 164.517)
+
+The current of all eight slices crossed M9 and M8 pairs of 1.6 um, two to a
+bump pitch, and one M7 pair every 10.8 um over the slices. A drop analysis
+of the grid alone, with the slices' power and the bump points, read 31.0 mV
+for that grid, 16.2 mV with 2 um pairs four to a bump pitch and a second M7
+set over the slices, 9.4 mV with six pairs to a pitch (the closest pitch
+that M8 allows for 2 um pairs), and 7.4 mV with the M7 set over the slices
+at 2.7 um. The last one was taken. Global route then overflowed after hold
+repair once more (4,874 buffers, clock skew 178 ps on the global routes), so
+the top's global route stage now repairs setup alone and hold waits for the
+extracted routes, where 4,058 buffers routed clean. Top after repair on the
+routes: setup +66.0 ps at SS, hold +5.7 ps at FF. A second build in another
+folder from the same inputs gave the identical DEF.
+
 Open
 ====
 
 The top's tree is balanced on its estimate to within 25 ps but comes out
 of global routing about 140 ps apart between branches, which costs some
 5,000 hold buffers in the spine. The top's slack is timed on the slices'
-Liberty views, not flat; flat timing is in runs/006.
+Liberty views, not flat; flat timing is in run 006.

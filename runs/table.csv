@@ -18,3 +18,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 005c,smp_top,groute,-,-,-,GRT-0232,-,-,-,005-top-routed.rst
 005d,smp_top,eco,0.0457,0.0,0.0120,-,0,-,1310792,005-top-routed.rst
 005e,smp_top,eco,0.0290,0.0,0.0120,-,0,-,-,005-top-routed.rst
+005f,smp_top,eco,0.0660,0.0,0.0057,-,0,-,-,005-top-routed.rst

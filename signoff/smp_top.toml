@@ -61,10 +61,10 @@ reason = "The spine's ack is always seen low in SPINE_REQ, so the wait arm of th
 # Scan, inserted after synthesis
 # ---------------------------------------------------------------------------
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "g_slice[0].u_slice/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "The spine's flops are swapped for scan flops after the floorplan and stitched by location after a first placement, each chain's spine segment ending in a lockup latch ahead of slice 0. The RTL runs the scan ports straight through the slices."
+reason = "The spine's flops are swapped for scan flops after the floorplan and stitched by location after a first placement, each chain's spine segment ending in a lockup latch that now drives slice 0's scan input. The RTL runs the scan ports straight through the slices. With scan_en low no slice reads its scan inputs, so slice 0's are held for the comparison."
 
 # ---------------------------------------------------------------------------
 # Structure
@@ -73,6 +73,16 @@ reason = "The spine's flops are swapped for scan flops after the floorplan and s
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "Lockup latches at the end of every scan segment, open while its clock is low, so that the next segment takes the last bit half a cycle later."
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]", "axi_araddr[9]"]
+reason = "A tile fetch starts on a 1 KiB tile, so bits 9:0 of its address are zero (interface, AXI read port)."
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen[0]", "axi_arlen[1]", "axi_arlen[2]", "axi_arlen[3]", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize[0]", "axi_arsize[1]", "axi_arsize[2]", "axi_arburst[0]", "axi_arburst[1]"]
+reason = "Every tile fetch is one INCR burst of 32 beats of 32 bytes, so the burst length, size and type are fixed at 31, 5 and 1 (interface, AXI read port)."
 
 # ---------------------------------------------------------------------------
 # Crossings
