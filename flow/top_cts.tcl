@@ -15,7 +15,10 @@ set_wire_rc -clock -layer $clock_wire_layer
 # ---------------------------------------------------------------------------
 # Trees
 # ---------------------------------------------------------------------------
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root -max_skew $cts_max_skew
+# Buffers stand at most cts_buffer_distance apart along the spine's trunks,
+# whose routed wires otherwise slowed the edge past the clock-path limit.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root -max_skew $cts_max_skew \
+  -distance_between_buffers $cts_buffer_distance
 
 # Port budgets count from the mean arrival at the registers once the tree
 # stands, so the constraints are read again.

@@ -17,6 +17,7 @@ set block_libs_by_corner [dict create \
 set cts_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root         BUFx12f_ASAP7_75t_SL
 set cts_max_skew     40
+set cts_buffer_distance 60
 
 # The trunks along the 1 mm spine run on M6 and M7 alone, and the tree is
 # built on M6's resistance. Built on M5's estimate and routed on M4 to M7
