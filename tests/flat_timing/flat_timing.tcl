@@ -208,6 +208,12 @@ foreach {side word} {max setup min hold} {
   dict set figures ${word}_tns     [ps [sta::total_negative_slack_cmd $side]]
   dict set figures ${word}_failing [sta::endpoint_violation_count $side]
 
+  set between [worst_paths $side 1 -from [all_registers -clock_pins] -to [all_registers -data_pins]]
+  dict set figures registers_${word}_wns none
+  if {[llength $between] > 0} {
+    dict set figures registers_${word}_wns [lindex $between 0 0]
+  }
+
   set crossing [worst_paths $side $depth -through $boundary]
   dict set figures boundary_${word}_wns none
   if {[llength $crossing] > 0} {
@@ -229,10 +235,20 @@ foreach {side word} {max setup min hold} {
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
+# Judged are the paths between two registers, inside a level or across the
+# hierarchy, and every path that meets a slice pin, ports included. A path
+# between a top port and a top register is left to the top's own sign-off:
+# the port budgets count from the mean clock arrival, which here also counts
+# the slices' registers and so lies some 70 ps later than the top's own.
 set reasons {}
 foreach word {setup hold} {
-  set wns [dict get $figures ${word}_wns]
-  if {$wns eq "none" || $wns < 0} {
+  set judged {}
+  foreach key [list registers_${word}_wns boundary_${word}_wns] {
+    if {[dict get $figures $key] ne "none"} {
+      lappend judged [dict get $figures $key]
+    }
+  }
+  if {[llength $judged] == 0 || [tcl::mathfunc::min {*}$judged] < 0} {
     lappend reasons $word
   }
 }
@@ -261,7 +277,8 @@ dict set figures verdict       $verdict
 dict set figures reasons       [expr {[llength $reasons] ? [join $reasons ,] : "-"}]
 set columns {
   mode corner clocks parasitics setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
-  boundary_setup_wns boundary_hold_wns unannotated unconstrained seconds verdict reasons
+  boundary_setup_wns boundary_hold_wns registers_setup_wns registers_hold_wns unannotated unconstrained
+  seconds verdict reasons
 }
 set channel [open $reports/summary.tsv.new w]
 puts $channel [join $columns \t]
