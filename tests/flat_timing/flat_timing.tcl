@@ -214,6 +214,13 @@ foreach {side word} {max setup min hold} {
     dict set figures registers_${word}_wns [lindex $between 0 0]
   }
 
+  set resets [get_ports -quiet {rst_n fsw_rst_n ring_rst_n trst_n}]
+  set from_resets [worst_paths $side 1 -from $resets]
+  dict set figures resets_${word}_wns none
+  if {[llength $from_resets] > 0} {
+    dict set figures resets_${word}_wns [lindex $from_resets 0 0]
+  }
+
   set crossing [worst_paths $side $depth -through $boundary]
   dict set figures boundary_${word}_wns none
   if {[llength $crossing] > 0} {
@@ -236,14 +243,14 @@ foreach {side word} {max setup min hold} {
 # Verdict
 # ---------------------------------------------------------------------------
 # Judged are the paths between two registers, inside a level or across the
-# hierarchy, and every path that meets a slice pin, ports included. A path
-# between a top port and a top register is left to the top's own sign-off:
-# the port budgets count from the mean clock arrival, which here also counts
-# the slices' registers and so lies some 70 ps later than the top's own.
+# hierarchy, and the resets' bounds from the top's ports to every register.
+# Paths between a clocked port and a register are left to each level's own
+# sign-off: their budgets count from the mean clock arrival, which here also
+# counts the other level's registers and so moves with the top's tree.
 set reasons {}
 foreach word {setup hold} {
   set judged {}
-  foreach key [list registers_${word}_wns boundary_${word}_wns] {
+  foreach key [list registers_${word}_wns resets_${word}_wns] {
     if {[dict get $figures $key] ne "none"} {
       lappend judged [dict get $figures $key]
     }
@@ -277,7 +284,8 @@ dict set figures verdict       $verdict
 dict set figures reasons       [expr {[llength $reasons] ? [join $reasons ,] : "-"}]
 set columns {
   mode corner clocks parasitics setup_wns setup_tns setup_failing hold_wns hold_tns hold_failing
-  boundary_setup_wns boundary_hold_wns registers_setup_wns registers_hold_wns unannotated unconstrained
+  boundary_setup_wns boundary_hold_wns registers_setup_wns registers_hold_wns resets_setup_wns resets_hold_wns
+  unannotated unconstrained
   seconds verdict reasons
 }
 set channel [open $reports/summary.tsv.new w]

@@ -16,10 +16,10 @@ proc read_table {file} {
 # ---------------------------------------------------------------------------
 # Slack by mode and corner
 # ---------------------------------------------------------------------------
-set format "%-6s %-6s %10s %12s %6s %10s %12s %6s %15s %14s %15s %14s %8s %8s  %s"
+set format "%-6s %-6s %10s %12s %6s %10s %12s %6s %15s %14s %15s %14s %13s %12s %8s %8s  %s"
 lappend lines "Flat timing, slack in ps"
 lappend lines [format $format mode corner "setup WNS" "setup TNS" fails "hold WNS" "hold TNS" fails \
-  "boundary setup" "boundary hold" "register setup" "register hold" seconds verdict reasons]
+  "boundary setup" "boundary hold" "register setup" "register hold" "reset setup" "reset hold" seconds verdict reasons]
 
 set runs    {}
 set seconds 0
@@ -27,7 +27,7 @@ foreach mode $modes {
   foreach corner $corners {
     set file $folder/$mode/$corner/summary.tsv
     if {![file exists $file]} {
-      lappend lines [format $format $mode $corner - - - - - - - - - - - MISSING "no summary: the run did not finish"]
+      lappend lines [format $format $mode $corner - - - - - - - - - - - - - MISSING "no summary: the run did not finish"]
       incr failed
       continue
     }
@@ -38,6 +38,7 @@ foreach mode $modes {
       [dict get $row hold_wns] [dict get $row hold_tns] [dict get $row hold_failing] \
       [dict get $row boundary_setup_wns] [dict get $row boundary_hold_wns] \
       [dict get $row registers_setup_wns] [dict get $row registers_hold_wns] \
+      [dict get $row resets_setup_wns] [dict get $row resets_hold_wns] \
       [dict get $row seconds] [dict get $row verdict] [dict get $row reasons]]
     if {[dict get $row verdict] ne "PASS"} {
       incr failed
