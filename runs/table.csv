@@ -19,3 +19,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 005d,smp_top,eco,0.0457,0.0,0.0120,-,0,-,1310792,005-top-routed.rst
 005e,smp_top,eco,0.0290,0.0,0.0120,-,0,-,-,005-top-routed.rst
 005f,smp_top,eco,0.0660,0.0,0.0057,-,0,-,-,005-top-routed.rst
+006a,smp_slice,signoff,0.0452,0.0,0.0086,-,0,9491.6,57092,006-whole-signoff.rst
+006b,smp_top,signoff,0.0333,0.0,0.0020,-,0,4553.3,28115,006-whole-signoff.rst
