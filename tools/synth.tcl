@@ -81,10 +81,16 @@ if {[llength $reset_ports] > 0} {
   set_false_path -from $reset_ports -to [delete_from_list [all_registers] $first_stages]
 }
 
-# Instantiated clock gates stay, also where an enable is constant.
+# Instantiated clock gates stay, also where an enable is constant, and so
+# do the reset synchronizers' bypass muxes, which would otherwise be folded
+# into the gating of every register they reset.
 set gates [get_cells -hierarchical -quiet -filter "ref_name == ICGx1_ASAP7_75t_R"]
 if {[llength $gates] > 0} {
   set_dont_touch $gates
+}
+set bypass [get_cells -hierarchical -quiet {*u_bypass_inv *u_bypass_mux}]
+if {[llength $bypass] > 0} {
+  set_dont_touch $bypass
 }
 
 # ---------------------------------------------------------------------------
