@@ -18,7 +18,7 @@ mkdir -p "$out"
 python3 - > "$out/files.f" <<'EOF'
 import json
 design = json.load(open("designs/smp_slice.json"))
-models = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv"]
+models = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/models/INVx1_ASAP7_75t_R.sv", "tb/models/AO22x1_ASAP7_75t_R.sv", "tb/models/fakeram_256x64.sv", "tb/models/fakeram7_256x32.sv"]
 print("\n".join(models + design["files"] + design["bench"]["files"]))
 EOF
 
