@@ -43,6 +43,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     # scan_en changes only while the clocks stop or shift at 100 MHz, so
     # layout times its own paths over ten core periods, the shift period.
+    # Supported by the scan-shift simulation's check scan_en_settled: no
+    # core clock edge comes within one shift period after scan_en changes.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
     # It also reaches the scan muxes of the ring registers, where the
@@ -123,7 +125,9 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 # ---------------------------------------------------------------------------
 # The resets are asynchronous and reach registers only through the
 # synchronizers, so their delay to a register is bounded to half a period of
-# the domain, the other half being the top's.
+# the domain, the other half being the top's. Supported by sign-off's
+# crossing check on the reset entries and by the bench's resets_min run,
+# which asserts and releases each reset at a random phase of every clock.
 set_max_delay 500  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
@@ -133,7 +137,10 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
 # ---------------------------------------------------------------------------
 # Each crossing is a four-phase handshake through a two-flop synchronizer, so
 # the delay to the first stage is bounded to one core period and hold is
-# left out.
+# left out. Supported by sign-off's crossing check on the synchronizer and
+# qualified entries, and by the bench assertions ap_ring_request_stable and
+# ap_ring_response_stable, which hold a handshake's fields still while its
+# request or acknowledge is raised.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]

@@ -105,10 +105,15 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# The tester holds the resets inactive while the chains shift. They bypass
-# the synchronizers here, and keep the functional mode's bound, half a core or
-# ring period inside the slice, the other half being the top's.
-set_max_delay 500  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
+# The tester holds the resets inactive while the chains shift at 100 MHz, and
+# changes one only between shift cycles. They bypass the synchronizers here,
+# so each is bounded by the clock that samples it in this mode: half a shift
+# period inside the slice for rst_n and fsw_rst_n, half a ring period for
+# ring_rst_n, the other half being the top's. The scan-shift simulation of
+# the final netlists holds every reset for the whole load and unload, and
+# its check resets_held fails on any reset edge between the first and the
+# last shift.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
 
@@ -117,7 +122,10 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
 # ---------------------------------------------------------------------------
 # Each crossing is a four-phase handshake through a two-flop synchronizer, so
 # the delay to the first stage is bounded to one core period and hold is
-# left out.
+# left out. Supported by sign-off's crossing check on the synchronizer and
+# qualified entries, and by the bench assertions ap_ring_request_stable and
+# ap_ring_response_stable, which hold a handshake's fields still while its
+# request or acknowledge is raised.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]

@@ -44,6 +44,8 @@ if {[info exists ::SIGNOFF_MODE]} {
 } else {
     # scan_en changes only while the clocks stop or shift at 100 MHz, so
     # layout times its own paths over ten core periods, the shift period.
+    # Supported by the scan-shift simulation's check scan_en_settled: no
+    # core clock edge comes within one shift period after scan_en changes.
     set_multicycle_path -setup 10 -from [get_ports scan_en]
     set_multicycle_path -hold  9  -from [get_ports scan_en]
     # It also reaches the scan muxes of the ring registers, where the
@@ -126,13 +128,16 @@ set_output_delay {*}$jtag -min 0     [get_ports tdo]
 # The resets are asynchronous and reach registers only through the
 # synchronizers of the spine and the slices. Each reaches every synchronizer
 # within one period of its domain: a path into a slice ends at the slice's
-# timing view, which carries the slice's own half of that period.
+# timing view, which carries the slice's own half of that period. Supported
+# by sign-off's crossing check on the reset entries and by the bench's
+# resets_min run, which releases each reset at a random phase of every clock.
 set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
 set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to $slice_clk_resets
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to $slice_ring_resets
 # trst_n clears the TAP through the flops' own reset pins, bounded to a
-# quarter of the TCK period like the other JTAG pins.
+# quarter of the TCK period like the other JTAG pins. Supported by the
+# bench's tap run, which pulses trst_n with tck stopped.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 
@@ -141,7 +146,10 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 # ---------------------------------------------------------------------------
 # Each crossing is a four-phase handshake through a two-flop synchronizer, so
 # the delay to the first stage is bounded to one period of the faster clock
-# and hold is left out.
+# and hold is left out. Supported by sign-off's crossing check on the
+# synchronizer and qualified entries, and by the bench assertions
+# ap_ring_request_stable and ap_ring_response_stable, which hold a
+# handshake's fields still while its request or acknowledge is raised.
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks tck]

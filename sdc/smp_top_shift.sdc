@@ -109,15 +109,21 @@ set_output_delay {*}$jtag -min 0     [get_ports tdo]
 # ---------------------------------------------------------------------------
 # Resets
 # ---------------------------------------------------------------------------
-# The tester holds the resets inactive while the chains shift. They bypass
-# the synchronizers here, and keep the functional mode's bound of one core or
-# ring period to every register, through the slices' timing views.
-set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
-set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to $slice_clk_resets
+# The tester holds the resets inactive while the chains shift at 100 MHz, and
+# changes one only between shift cycles. They bypass the synchronizers here,
+# so each is bounded by the clock that samples it in this mode: one shift
+# period for rst_n and fsw_rst_n, one ring period for ring_rst_n, to every
+# register, through the slices' timing views. The scan-shift simulation of
+# the final netlists holds every reset for the whole load and unload, and
+# its check resets_held fails on any reset edge between the first and the
+# last shift.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to $slice_clk_resets
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to $slice_ring_resets
 # trst_n clears the TAP through the flops' own reset pins, bounded to a
-# quarter of the TCK period like the other JTAG pins.
+# quarter of the TCK period like the other JTAG pins. Supported by the
+# bench's tap run, which pulses trst_n with tck stopped.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 
@@ -126,7 +132,10 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 # ---------------------------------------------------------------------------
 # Each crossing is a four-phase handshake through a two-flop synchronizer, so
 # the delay to the first stage is bounded to one period of the faster clock
-# and hold is left out.
+# and hold is left out. Supported by sign-off's crossing check on the
+# synchronizer and qualified entries, and by the bench assertions
+# ap_ring_request_stable and ap_ring_response_stable, which hold a
+# handshake's fields still while its request or acknowledge is raised.
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks tck]
