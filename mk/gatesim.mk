@@ -5,7 +5,7 @@
 GATESIM_SLICE_NETLIST ?= $(BUILD)/smp_slice/9_final.v
 GATESIM_TOP_NETLIST   ?= $(BUILD)/smp_top/9_final.v
 GATESIM_SLICE_CHAINS  ?= $(BUILD)/smp_slice/4_scan_chains.tsv
-GATESIM_TOP_CHAINS    ?= $(BUILD)/smp_top/4_scan_chains.tsv
+GATESIM_TOP_CHAINS    ?= $(BUILD)/smp_top/6_cts_scan_chains.tsv
 SCAN_SHIFT_DIR        ?= $(BUILD)/scan_shift
 FOUR_STATE_DIR        ?= $(BUILD)/four_state
 
@@ -51,10 +51,16 @@ scan_shift_slice: $(call gatesim_models,$(SCAN_SHIFT_DIR))
 scan_shift_top: $(call gatesim_models,$(SCAN_SHIFT_DIR))
 	@$(call scan_shift_run,smp_top,$(SCAN_SHIFT_DIR)/top,)
 
-# Two links crossed in a copy of each level's netlist must fail the check.
+# Two links crossed in a copy of each level's netlist must fail the chain
+# check, a late scan_en must fail scan_en_settled, and a reset pulse in
+# mid-shift must fail resets_held.
 scan_shift_cases: $(call gatesim_models,$(SCAN_SHIFT_DIR))
 	@$(call scan_shift_run,smp_slice,$(SCAN_SHIFT_DIR)/slice_swapped,swapped)
 	@$(call scan_shift_run,smp_top,$(SCAN_SHIFT_DIR)/top_swapped,swapped)
+	@$(call scan_shift_run,smp_slice,$(SCAN_SHIFT_DIR)/slice_scan_en_late,scan_en_late)
+	@$(call scan_shift_run,smp_top,$(SCAN_SHIFT_DIR)/top_scan_en_late,scan_en_late)
+	@$(call scan_shift_run,smp_slice,$(SCAN_SHIFT_DIR)/slice_reset_pulse,reset_pulse)
+	@$(call scan_shift_run,smp_top,$(SCAN_SHIFT_DIR)/top_reset_pulse,reset_pulse)
 
 # ---------------------------------------------------------------------------
 # Four-state reset

@@ -4,10 +4,11 @@
 # ===========================================================================
 # Run through make (scan_shift_slice, scan_shift_top, scan_shift_cases),
 # which sets the netlists, chain tables, models and simulator command.
+# Cases: swapped, scan_en_late and reset_pulse, each of which must fail.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-level=${1:?usage: scan_shift.sh LEVEL [swapped]}
+level=${1:?usage: scan_shift.sh LEVEL [swapped|scan_en_late|reset_pulse]}
 case_name=${2:-}
 : "${OUT_DIR:?}" "${SLICE_NETLIST:?}" "${SLICE_CHAINS:?}" "${MODELS:?}" "${SIM_COMMAND:?}"
 
@@ -24,6 +25,16 @@ for file in "${tables[@]}"; do
 done
 mkdir -p "$OUT_DIR"
 start=$(date +%s)
+
+# Protocol cases break the bench's own pin drive
+plusargs=
+protocol_check=
+case "$case_name" in
+    ""|swapped) ;;
+    scan_en_late) plusargs=+protocol_fault=scan_en_late; protocol_check=scan_en_settled ;;
+    reset_pulse)  plusargs=+protocol_fault=reset_pulse;  protocol_check=resets_held ;;
+    *) echo "scan_shift $level: FAIL, unknown case $case_name"; exit 1 ;;
+esac
 
 # ---------------------------------------------------------------------------
 # Chain tables, checked against the netlist
@@ -64,16 +75,29 @@ fi
 } > "$OUT_DIR/files.f"
 
 status=0
-$SIM_COMMAND > "$OUT_DIR/sim.log" 2>&1 || status=$?
+$SIM_COMMAND $plusargs > "$OUT_DIR/sim.log" 2>&1 || status=$?
 seconds=$(( $(date +%s) - start ))
 grep -v -i 'warning' "$OUT_DIR/sim.log" | grep -E '^(scan shift|chain| +[0-9]|SCAN SHIFT)' || true
 
-if [ "$case_name" != swapped ]; then
+if [ -z "$case_name" ]; then
     if [ $status -eq 0 ] && grep -q '^SCAN SHIFT PASS' "$OUT_DIR/sim.log"; then
         echo "scan_shift $level: PASS in $seconds s"
         exit 0
     fi
     echo "scan_shift $level: FAIL (simulator exit $status), see $OUT_DIR/sim.log"
+    exit 1
+fi
+
+# ---------------------------------------------------------------------------
+# Verdict of a protocol case
+# ---------------------------------------------------------------------------
+if [ -n "$protocol_check" ]; then
+    if [ $status -ne 0 ] && grep -q "^SCAN SHIFT FAIL $protocol_check:" "$OUT_DIR/sim.log" &&
+       ! grep -q '^SCAN SHIFT PASS' "$OUT_DIR/sim.log"; then
+        echo "scan_shift $level $case_name: PASS in $seconds s, the check $protocol_check failed"
+        exit 0
+    fi
+    echo "scan_shift $level $case_name: FAIL, the check $protocol_check did not fail (simulator exit $status)"
     exit 1
 fi
 
