@@ -103,9 +103,9 @@ $(call slice_stage,pdn,3_pdn,$(SLICE)/2_floorplan.odb,)
 $(call slice_stage,scan,4_scan,$(SLICE)/3_pdn.odb $(SCAN_TCL),4_scan.rpt)
 $(call slice_stage,place,5_place,$(SLICE)/4_scan.odb,5_place_summary.rpt)
 $(call slice_stage,cts,6_cts,$(SLICE)/5_place.odb flow/settings_route.tcl flow/clock_common.tcl,6_cts_summary.rpt)
-$(call slice_stage,groute,7_groute,$(SLICE)/6_cts.odb flow/settings_route.tcl flow/route_common.tcl,7_groute_summary.rpt)
+$(call slice_stage,groute,7_groute,$(SLICE)/6_cts.odb flow/settings_route.tcl flow/route_common.tcl $(LAYOUT_HOOKS),7_groute_summary.rpt)
 $(call slice_stage,route,7_route,$(SLICE)/7_groute.odb flow/settings_route.tcl flow/route_common.tcl,7_route_summary.rpt)
-$(call slice_stage,eco,8_eco,$(SLICE)/7_route.odb flow/settings_route.tcl flow/route_common.tcl,8_eco_summary.rpt)
+$(call slice_stage,eco,8_eco,$(SLICE)/7_route.odb flow/settings_route.tcl flow/route_common.tcl $(LAYOUT_HOOKS),8_eco_summary.rpt)
 $(eval $(call layout_stage,smp_slice,$(SLICE),$(SLICE_SDC),final,9_final,flow/final.tcl,$(SLICE)/8_eco.odb flow/final.tcl,))
 
 # ---------------------------------------------------------------------------

@@ -5,18 +5,15 @@
 # Both levels run this stage, each with its own settings.
 source [file join [file dirname [info script]] [expr {$::env(DESIGN) eq "smp_top" ? "top_settings_route.tcl" : "settings_route.tcl"}]]
 source [file join [file dirname [info script]] route_common.tcl]
+source $::env(LAYOUT_HOOKS)
 
 read_routed_stage $build/7_route.odb
 
 # ---------------------------------------------------------------------------
 # Repair on extracted wires
 # ---------------------------------------------------------------------------
-# Each round repairs setup and hold on the extracted routes, routes the
-# touched nets again and keeps the round only where it gains.
 set rules $platform/rcx_patterns.rules
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-  -extract_args [list -ext_model_file $rules] \
-  -route_args [list -droute_end_iter $route_end_iteration]
+repair_on_routes $eco_setup_margin $eco_hold_margin $rules $route_end_iteration
 
 # ---------------------------------------------------------------------------
 # Fill
@@ -40,6 +37,8 @@ incr faults [route_violations $reports/8_eco_drc.rpt]
 # patches.
 write_stage 8_eco
 extract_parasitics -ext_model_file $rules
+write_spef $build/8_eco.spef
+read_spef $build/8_eco.spef
 check_antennas -report_file $reports/8_eco_antenna.rpt
 report_stage_timing 8_eco
 

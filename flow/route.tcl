@@ -28,6 +28,8 @@ incr faults [route_violations $reports/7_route_drc.rpt]
 # patches.
 write_stage 7_route
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_route.spef
+read_spef $build/7_route.spef
 check_antennas -report_file $reports/7_route_antenna.rpt
 report_stage_timing 7_route
 

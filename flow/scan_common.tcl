@@ -156,3 +156,83 @@ proc surround {core_root core_order others} {
   return [list [list $core_root [lrange $core_order 0 [expr {$cut - 1}]]] {*}$others \
     [list $core_root [lrange $core_order $cut end]]]
 }
+
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# Sinks are halved by the longer side of their box until a buffer's share
+# is reached, and each level is buffered again up to the port. Its nets are
+# kept from the placer's repairs, which would otherwise rebuild the tree;
+# its buffers may still be sized.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+# Block pins count as sinks at their own place, flops at their centre.
+# Returns the number of buffer levels.
+proc build_enable_tree {enable buffer_master fanout} {
+  set db    [ord::get_db]
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$enable getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+      lassign [centre [$iterm getInst]] x y
+    }
+    lappend sinks [list $iterm $x $y]
+  }
+  set level 0
+  set tree {}
+  while {[llength $sinks] > $fanout} {
+    set buffers {}
+    set index 0
+    foreach group [split_sinks $sinks $fanout] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set name "scan_enable_${level}_$index"
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$buffer findITerm Y] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      [$buffer findITerm A] connect $enable
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend tree $net
+      lappend buffers [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set sinks $buffers
+    incr level
+  }
+  foreach object $tree {
+    $object setDoNotTouch 1
+  }
+  return $level
+}

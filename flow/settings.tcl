@@ -27,6 +27,9 @@ set dont_use {
 # cell area, and the die margin that makes the slice 120 um wide
 set growth_allowance 2.8
 set core_margin      2.2
+# The outline is frozen at its RTL-freeze height, which the area above gave
+# then; the height that the cells give now is only reported.
+set frozen_die_height 260.280
 
 # Banks of one group stand back to back around one pin channel.
 set group_order      {0 1 2 3}

@@ -21,7 +21,7 @@ set area_per_period  20
 
 # Hold aims 10 ps past the clock: flat timing reads hold inside a block a
 # few ps worse than the block alone.
-set hold_margin      10
+set hold_margin      15
 
 # ---------------------------------------------------------------------------
 # Routing
@@ -40,4 +40,4 @@ foreach vt {L R SL} {
 # Repair on the routed design
 # ---------------------------------------------------------------------------
 set eco_setup_margin 5
-set eco_hold_margin  5
+set eco_hold_margin  15

@@ -65,7 +65,10 @@ if {$routed} {
   set_propagated_clock [all_clocks]
   read_sdc $views/smp_slice_view_$role.sdc
   set_propagated_clock [all_clocks]
+  # The timer sees extracted wires only once they are read back.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/smp_slice_$role.spef
+  read_spef $views/smp_slice_$role.spef
 } else {
   estimate_parasitics -placement
 }

@@ -5,6 +5,7 @@
 # Both levels run this stage, each with its own settings.
 source [file join [file dirname [info script]] [expr {$::env(DESIGN) eq "smp_top" ? "top_settings_route.tcl" : "settings_route.tcl"}]]
 source [file join [file dirname [info script]] route_common.tcl]
+source $::env(LAYOUT_HOOKS)
 
 read_routed_stage $build/6_cts.odb
 
@@ -24,7 +25,7 @@ global_route -start_incremental
 # The trees are evened out on their global routes first: on the top's 1 mm
 # spine, routed trunks left 130 ps of skew between branches that the tree
 # builder had balanced on its wire estimate.
-repair_clock_tree -max_skew $cts_max_skew
+balance_clock_routes $cts_max_skew
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Hold waits for the extracted routes: on the global routes the top's trunks

@@ -136,12 +136,22 @@ for {set k 0} {$k < $scan_chains} {incr k} {
 close $record
 global_connect
 
+# ---------------------------------------------------------------------------
+# Scan enable tree
+# ---------------------------------------------------------------------------
+# The spine's scan flops and the slices' scan_en pins share one tree from
+# the port, as inside a slice.
+set levels [build_enable_tree $scan_enable $scan_enable_buffer $scan_enable_fanout]
+global_connect
+detailed_placement
+
 set report [open $reports/4_scan.rpt w]
 puts $report [format "%-26s %8d" "scan flops" [llength $flops]]
 dict for {root insts} $domains {
   puts $report [format "%-26s %8d" "  on $root" [expr {[llength $insts] + [llength [lmap inst $insts { expr {[dict exists $follower $inst] ? 1 : [continue]} }]]}]]
 }
 puts $report [format "%-26s %8d" "chains" $scan_chains]
+puts $report [format "%-26s %8d" "scan enable tree levels" $levels]
 close $report
 
 write_stage 4_scan

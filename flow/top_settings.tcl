@@ -78,12 +78,14 @@ set bump_pad      16.0
 # ---------------------------------------------------------------------------
 # Chain k runs through the spine's segment k and then slices 0 to 7. The
 # TAP's flops on tck stay off the chains.
-set scan_chains      8
-set scan_clocks      {clk ring_clk}
-set scan_lockup      DLLx1_ASAP7_75t_R
-set scan_enable_port scan_en
-set scan_in_port     scan_in
-set scan_out_port    scan_out
+set scan_chains        8
+set scan_clocks        {clk ring_clk}
+set scan_lockup        DLLx1_ASAP7_75t_R
+set scan_enable_port   scan_en
+set scan_enable_buffer BUFx4f_ASAP7_75t_R
+set scan_enable_fanout 24
+set scan_in_port       scan_in
+set scan_out_port      scan_out
 
 # First stages of the synchronizers, by register name
 set sync_first_stage {\.meta(_n)?(\\?\[[0-9]+\\?\])?\$}

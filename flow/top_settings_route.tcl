@@ -14,6 +14,20 @@ set block_libs_by_corner [dict create \
   SS [list $views/${slice_master}_slow.lib] \
   TT [list $views/${slice_master}_typical.lib] \
   FF [list $views/${slice_master}_fast.lib]]
+# Trunks from the spine's middle to the slices' clock pins: one buffer a
+# quarter of a slice pitch, the leaves just under the pins. Heights in um.
+set clock_trunk_master  BUFx12f_ASAP7_75t_SL
+set clock_leaf_master   BUFx8_ASAP7_75t_SL
+set clock_trunk_step    66.0
+set clock_trunk_layers  M6:M7
+set clk_trunk_y         16.2
+set ring_trunk_y        8.1
+set clock_leaf_y        29.7
+# Delay buffers that even the leaves out, with a first guess above their
+# delay at SS in ps
+set clock_delay_master  BUFx2_ASAP7_75t_R
+set clock_delay_step    30.0
+
 set cts_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root         BUFx12f_ASAP7_75t_SL
 set cts_max_skew     40
@@ -44,4 +58,4 @@ foreach vt {L R SL} {
 # Repair on the routed design
 # ---------------------------------------------------------------------------
 set eco_setup_margin 5
-set eco_hold_margin  5
+set eco_hold_margin  10

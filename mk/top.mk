@@ -71,15 +71,15 @@ $(call top_stage,floorplan,2_floorplan,$(TOP)/1_synth.v,2_floorplan_size.rpt)
 $(call top_stage,pdn,3_pdn,$(TOP)/2_floorplan.odb,)
 $(call top_stage,scan,4_scan,$(TOP)/3_pdn.odb $(SCAN_TCL),4_scan.rpt)
 $(call top_stage,place,5_place,$(TOP)/4_scan.odb,5_place_summary.rpt)
-$(call top_stage,cts,6_cts,$(TOP)/5_place.odb flow/top_settings_route.tcl flow/route_common.tcl,6_cts_summary.rpt)
+$(call top_stage,cts,6_cts,$(TOP)/5_place.odb flow/top_settings_route.tcl flow/route_common.tcl flow/top_clock_tree.tcl flow/top_scan_order.tcl $(SCAN_TCL),6_cts_summary.rpt)
 
 # Routing runs the same scripts as the slice's, with the top's settings.
 top_route_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2),flow/$(1).tcl,\
   $(3) flow/$(1).tcl flow/route_common.tcl flow/top_settings_route.tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES),$(4)))
 
-$(call top_stage,groute,7_groute,$(TOP)/6_cts.odb flow/route_common.tcl flow/top_settings_route.tcl,7_groute_summary.rpt)
+$(call top_stage,groute,7_groute,$(TOP)/6_cts.odb flow/route_common.tcl flow/top_settings_route.tcl $(LAYOUT_HOOKS),7_groute_summary.rpt)
 $(call top_route_stage,route,7_route,$(TOP)/7_groute.odb,7_route_summary.rpt)
-$(call top_route_stage,eco,8_eco,$(TOP)/7_route.odb,8_eco_summary.rpt)
+$(call top_route_stage,eco,8_eco,$(TOP)/7_route.odb $(LAYOUT_HOOKS),8_eco_summary.rpt)
 $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),final,9_final,flow/final.tcl,$(TOP)/8_eco.odb flow/final.tcl,))
 
 # ---------------------------------------------------------------------------
