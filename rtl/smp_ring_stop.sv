@@ -202,4 +202,10 @@ module smp_ring_stop (
     end
   end
 
+  // Request fields stay still from the edge before regs_req rises to the
+  // edge that drops it, as the crossing to clk assumes.
+  ap_ring_request_stable: assert property (
+    @(posedge ring_clk) disable iff (!rst_n) (regs_req || $past(regs_req)) |-> $stable(request))
+    else $error("ring stop request fields changed while regs_req was raised");
+
 endmodule

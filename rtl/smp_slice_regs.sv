@@ -206,4 +206,10 @@ module smp_slice_regs (
     assign count[i] = value;
   end
 
+  // The response stays still while ring_ack is raised, as the crossing to
+  // ring_clk assumes.
+  ap_ring_response_stable: assert property (
+    @(posedge clk) disable iff (!rst_n) ring_ack |=> $stable(ring_err) && $stable(ring_rdata))
+    else $error("register response changed while ring_ack was raised");
+
 endmodule

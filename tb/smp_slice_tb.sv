@@ -889,29 +889,6 @@ module smp_slice_tb;
   cp_req_stall:  cover property (@(posedge clk) req_valid && !req_ready);
 
   // =========================================================================
-  // Assertions: register handshake between ring_clk and clk
-  // =========================================================================
-  // The crossing paths have no hold check and a one-core-period setup bound,
-  // so a handshake's fields must not move while the other side may sample
-  // them. The checks are bound into the two RTL modules, since the bench may
-  // not name signals inside dut. A flattened netlist or mutant has neither
-  // module, and there the binds fall away.
-  bind smp_ring_stop smp_ring_request_check u_request_check (
-    .ring_clk (ring_clk),
-    .rst_n    (rst_n),
-    .regs_req (regs_req),
-    .request  (request)
-  );
-
-  bind smp_slice_regs smp_ring_response_check u_response_check (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .ring_ack   (ring_ack),
-    .ring_err   (ring_err),
-    .ring_rdata (ring_rdata)
-  );
-
-  // =========================================================================
   // Scenario helpers
   // =========================================================================
   task automatic step(input int count = 1);
@@ -1878,63 +1855,5 @@ module smp_slice_tb;
     wait_idle();
     finish_run();
   end
-
-endmodule
-
-// ===========================================================================
-// Handshake checkers, bound into the ring stop and the slice registers
-// ===========================================================================
-// The request is loaded a ring cycle before regs_req rises and held through
-// the edge at which the synchronized acknowledge drops regs_req. Each check
-// waits for its domain's reset, because the start state is random in some
-// runs.
-module smp_ring_request_check (
-  input logic        ring_clk,
-  input logic        rst_n,
-  input logic        regs_req,
-  input logic [53:0] request
-);
-
-  bit reset_seen = 1'b0;
-
-  always @(posedge ring_clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
-
-  property p_ring_request_stable;
-    @(posedge ring_clk) disable iff (!rst_n || !reset_seen)
-      regs_req || $past(regs_req) |-> $stable(request);
-  endproperty
-  ap_ring_request_stable: assert property (p_ring_request_stable)
-    else $error("ring stop request fields changed while regs_req was raised");
-
-  cp_ring_request: cover property (@(posedge ring_clk) $rose(regs_req));
-
-endmodule
-
-// The response is loaded at the edge that raises ring_ack and held through
-// the edge that drops it.
-module smp_ring_response_check (
-  input logic        clk,
-  input logic        rst_n,
-  input logic        ring_ack,
-  input logic        ring_err,
-  input logic [31:0] ring_rdata
-);
-
-  bit reset_seen = 1'b0;
-
-  always @(posedge clk)
-    if (!rst_n)
-      reset_seen <= 1'b1;
-
-  property p_ring_response_stable;
-    @(posedge clk) disable iff (!rst_n || !reset_seen)
-      ring_ack |=> $stable(ring_err) && $stable(ring_rdata);
-  endproperty
-  ap_ring_response_stable: assert property (p_ring_response_stable)
-    else $error("register response changed while ring_ack was raised");
-
-  cp_ring_response: cover property (@(posedge clk) $rose(ring_ack));
 
 endmodule
