@@ -65,3 +65,13 @@ min    = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 22
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Slice outline frozen at RTL freeze: 120.042 x 260.280 um, the die that
+# the 50% utilization target gave (46.2% of the core outside the banks,
+# routed). The top's row of slices is built on it.
+[[goal]]
+figure = "die_area_um2"
+max    = 31250

@@ -86,60 +86,53 @@ reason = "The tile builder counts the 32 beats of its burst, so the last-beat fl
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_stop.regs_req", "u_slice_regs.ring_ack"]
-reason = "Request and acknowledge of the four-phase register handshake between ring_clk and clk, each into a two-flop synchronizer."
+reason = "Request and acknowledge of the four-phase register handshake between ring_clk and clk, each into a two-flop synchronizer. The bench runs test=ring and test=resets_min cover it, the latter with a reset in each cycle of an access."
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.sync_n"]
-reason = "The ring stop sees whether the core is in reset through a two-flop synchronizer, so that an access to a core in reset ends with an error."
+reason = "The ring stop sees whether the core is in reset through a two-flop synchronizer, so that an access to a core in reset ends with an error. The bench run test=resets_min covers it with a core reset in each cycle of an access."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_stop.request"]
-reason = "Request fields held by the ring stop while its request is raised; the register side takes them only once the synchronized request is seen."
+reason = "Request fields held by the ring stop while its request is raised; the register side takes them only once the synchronized request is seen. The bench assertion ap_ring_request_stable checks the hold."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_slice_regs.ring_err", "u_slice_regs.ring_rdata"]
-reason = "Response held by the register side while its acknowledge is raised; the ring stop takes it only once the synchronized acknowledge is seen."
+reason = "Response held by the register side while its acknowledge is raised; the ring stop takes it only once the synchronized acknowledge is seen. The bench assertion ap_ring_response_stable checks the hold."
 
 [[crossing]]
 scheme = "reset"
 from   = ["fsw_rst_n"]
 to     = ["u_fsw_reset.meta_n"]
-reason = "Frame-store reset into its two-flop synchronizer."
+reason = "Frame-store reset into its two-flop synchronizer. The bench runs test=reset_fsw and test=resets_min cover it, the latter at its minimum length."
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.meta_n"]
-reason = "Ring reset into its two-flop synchronizer."
+reason = "Ring reset into its two-flop synchronizer. The bench runs test=reset_ring and test=resets_min cover it, the latter at its minimum length."
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_reset.meta_n"]
-reason = "Core reset into its two-flop synchronizer."
-
-# Synthesis folds the reset synchronizer's test bypass into the reset gating
-# of each register with a redundant consensus term, so rst_n stays in those
-# cones although test_mode, held low, selects the synchronizer's output. The
-# equivalence of the final netlist with the RTL covers that selection.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["func", "bist"]
-reason = "Held at 0, test_mode selects the synchronized core reset in every register's reset gating; the raw rst_n is left only in a redundant consensus term of that gating, which cannot change a register."
+reason = "Core reset into its two-flop synchronizer. The bench runs test=reset_core and test=resets_min cover it, the latter at its minimum length."
 
 # ---------------------------------------------------------------------------
 # Power: full-load window of the workload run, bank power for IR
 # ---------------------------------------------------------------------------
 # The window lies inside the workload's rebuild phase, which the bench marks
-# as full_load_from_ns and full_load_to_ns. Each bank kind draws the
-# requirement's full-duty power times its busiest bank's enable duty in that
-# window (0.9704 and 0.9758).
+# as full_load_from_ns and full_load_to_ns. Each bank counts at the larger of
+# the kit Liberty's power in this window and the requirement's figure times
+# its busiest bank's enable duty (1.5 mW x 0.9704 = 1.456 mW for the 256x32
+# kind, 2.5 mW x 0.9758 = 2.439 mW for the 256x64 kind); macro_mw adds the
+# shortfall. The kit Liberty gives every bank 2.84 to 2.88 mW in this window
+# (1.345 pJ each clock edge and 0.13 mW of leakage), more than either
+# figure, so the shortfall is zero for both kinds and macro_mw adds nothing.
+# The specification's power section gives the table.
 [power]
 from_ns = 3510
 to_ns   = 13500
-macro_mw.fakeram7_256x32 = 1.456
-macro_mw.fakeram_256x64  = 2.439

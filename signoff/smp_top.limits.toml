@@ -127,3 +127,13 @@ min    = 800
 figure = "bench_bus_latency_cycles"
 min    = 10
 max    = 10
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# Top outline frozen at RTL freeze: 1064.826 x 299.160 um, eight slices at
+# their frozen outline in a row, channels of at most 12 um, the south spine
+# and the bus end columns.
+[[goal]]
+figure = "die_area_um2"
+max    = 318560
