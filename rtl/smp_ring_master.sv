@@ -396,4 +396,14 @@ module smp_ring_master #(
     end
   end
 
+  // The TAP's response stays still while tap_ack is raised, and the spine
+  // request while spine_req is raised, as the crossings to tck and clk assume.
+  ap_ring_response_stable: assert property (
+    @(posedge ring_clk) disable iff (!rst_n) tap_ack |=> $stable(tap_request) && $stable(tap_err) && $stable(tap_data))
+    else $error("TAP response changed while tap_ack was raised");
+
+  ap_ring_request_stable: assert property (
+    @(posedge ring_clk) disable iff (!rst_n) spine_req |=> $stable(loop_out_data))
+    else $error("spine request changed while spine_req was raised");
+
 endmodule

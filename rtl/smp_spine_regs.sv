@@ -181,4 +181,10 @@ module smp_spine_regs (
     end
   end
 
+  // The response stays still while ring_ack is raised, as the crossing to
+  // ring_clk assumes.
+  ap_ring_response_stable: assert property (
+    @(posedge clk) disable iff (!rst_n) ring_ack |=> $stable(ring_err) && $stable(ring_rdata))
+    else $error("spine register response changed while ring_ack was raised");
+
 endmodule

@@ -242,4 +242,11 @@ module smp_tap (
       tdo <= 1'b0;
   end
 
+  // The packet stays still while ring_req is raised, as the crossing to
+  // ring_clk assumes. A trst_n pulse between two tck edges clears both, so
+  // an edge at which ring_req has fallen is not judged.
+  ap_ring_request_stable: assert property (
+    @(posedge tck) disable iff (!trst_n) ring_req |=> !ring_req || $stable(ring_packet))
+    else $error("TAP ring packet changed while ring_req was raised");
+
 endmodule

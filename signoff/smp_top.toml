@@ -57,6 +57,33 @@ module = "smp_ring_master"
 text   = ["end else if (!spine_ack_sync) begin"]
 reason = "The spine's ack is always seen low in SPINE_REQ, so the wait arm of this test is unreachable, and the exclusion takes the covered arm of the line with it. A spine access leaves SPINE_DROP only once ack is seen low, and after a ring reset a packet needs at least its 4 reset cycles and 8 stop hops to come back for the spine, while the spine registers drop ack a few clk cycles after req falls."
 
+# No port reaches the items below at the top. The slice bench drives its
+# ring stop with a ring of its own and reaches the first two there.
+[[coverage.exclude]]
+module = "smp_ring_stop"
+text   = ["if (refuse)"]
+reason = "At the top the ring master sends one access at a time round the loop and waits for its answer, so no stop ever sees a second request while it holds one."
+
+[[coverage.exclude]]
+module = "smp_ring_stop"
+text   = ["if (send)"]
+reason = "At the top nothing else is on the loop while a stop holds its answer, so the answer always leaves at once and the wait arm of this test is unreachable; the exclusion takes the covered arm with it."
+
+[[coverage.exclude]]
+module = "smp_bist_ctrl"
+text   = ["if (|chain_fail_data[0])"]
+reason = "Only a bank that fails its march test sets a chain's fail data, and no port can make a fault-free bank fail. The bench may not reach inside the design to corrupt one."
+
+[[coverage.exclude]]
+module = "smp_slice_regs"
+text   = ["if (parity_q)"]
+reason = "A parity error needs a bank word whose parity bits disagree with its pixels, and every write from the ports stores matching parity. The bench may not reach inside the design to corrupt one."
+
+[[coverage.exclude]]
+module = "smp_swizzle"
+text   = ["assign status     = check_fail ? STATUS_PARITY : side.status;"]
+reason = "A parity failure needs a bank word whose parity bits disagree with its pixels, and every write from the ports stores matching parity. The bench may not reach inside the design to corrupt one."
+
 # ---------------------------------------------------------------------------
 # Scan, inserted after synthesis
 # ---------------------------------------------------------------------------
@@ -90,40 +117,40 @@ reason = "Every tile fetch is one INCR burst of 32 beats of 32 bytes, so the bur
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_bist_ctrl.done", "u_bist_ctrl.failed", "u_bist_ctrl.running", "u_bist_ctrl.tap_ack", "u_ring_master.spine_req", "u_ring_master.tap_ack", "u_ring_master.tap_busy", "u_spine_regs.ring_ack", "u_tap.bist_req", "u_tap.ring_req"]
-reason = "Requests, acknowledges and status of the four-phase handshakes between tck, ring_clk and clk, each into a two-flop synchronizer."
+reason = "Requests, acknowledges and status of the four-phase handshakes between tck, ring_clk and clk, each into a two-flop synchronizer. The bench runs test=ring, test=tap and test=bist take every one of them through full handshakes."
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_core_reset.sync_n"]
-reason = "The ring master sees whether the spine is in reset through a two-flop synchronizer, so that an access to it in reset ends with an error."
+reason = "The ring master sees whether the spine is in reset through a two-flop synchronizer, so that an access to it in reset ends with an error. The bench run test=reset_core sweeps the core reset across a spine access, and test=ring reads the spine in reset."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.ring_packet", "u_ring_master.tap_request", "u_ring_master.tap_data", "u_ring_master.tap_err"]
-reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer."
+reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_master.loop_out_data", "u_spine_regs.ring_err", "u_spine_regs.ring_rdata"]
-reason = "Request and response of a spine register access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer."
+reason = "Request and response of a spine register access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The bench runs test=ring and test=tap check the answer of every spine access, and test=reset_core asserts the core reset in each cycle of one."
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_core_reset.meta_n"]
-reason = "Core reset into the spine's two-flop synchronizer."
+to     = ["u_core_reset.meta_n", "u_port_reset.meta_n"]
+reason = "Core reset into the spine's two-flop synchronizers, the second of which resets the read port's valid and ready alone. The bench run test=resets_min applies it at its minimum length, alone and with the other resets."
 
 [[crossing]]
 scheme = "reset"
 from   = ["fsw_rst_n"]
 to     = ["u_entry_reset.meta_n", "u_exit_reset.meta_n"]
-reason = "Frame-store reset into the two-flop synchronizers of the bus end stages."
+reason = "Frame-store reset into the two-flop synchronizers of the bus end stages. The bench run test=resets_min applies it at its minimum length, alone and with the other resets."
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
 to     = ["u_ring_reset.meta_n"]
-reason = "Ring reset into the ring master's two-flop synchronizer."
+reason = "Ring reset into the ring master's two-flop synchronizer. The bench run test=resets_min applies it at its minimum length, alone, with the other resets and in each cycle of a TAP ring access."
 
 [[crossing]]
 scheme = "other"
@@ -135,16 +162,6 @@ reason = "Each slice takes the three resets into its own two-flop synchronizers,
 scheme = "other"
 from   = ["trst_n"]
 reason = "The TAP's state, instruction and data registers reset asynchronously from trst_n, as the test access port standard asks; tck is stopped or TMS held high around it."
-
-# Synthesis folds the reset synchronizer's test bypass into the reset gating
-# of each register with a redundant consensus term, so rst_n stays in those
-# cones although test_mode, held low, selects the synchronizer's output. The
-# equivalence of the final netlist with the RTL covers that selection.
-[[crossing]]
-scheme = "other"
-from   = ["rst_n"]
-modes  = ["func", "bist"]
-reason = "Held at 0, test_mode selects the synchronized core reset in every register's reset gating; the raw rst_n is left only in a redundant consensus term of that gating, which cannot change a register."
 
 # ---------------------------------------------------------------------------
 # Power: full-load window of the workload run

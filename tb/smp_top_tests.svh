@@ -6,8 +6,8 @@
   function automatic longint limit_for(input string name);
     case (name)
       "workload":     return 20_000;
-      "axi_errors":   return 50_000;
-      "reset_core":   return 40_000;
+      "axi_errors":   return 130_000;
+      "reset_core":   return 60_000;
       "reset_fsw":    return 10_000;
       "reset_ring":   return 40_000;
       "tap":          return 70_000;
@@ -180,7 +180,7 @@
 
   // ---------------------------------------------------------------------------
   // axi_errors: error responses, beats with an ID that has no burst, and
-  // bursts of several slices interleaved on R
+  // bursts of several slices interleaved on R; counters past 16 bits
   // ---------------------------------------------------------------------------
   task automatic test_axi_errors();
     logic        got;
@@ -230,11 +230,74 @@
     drain(3000);
     for (int k = 0; k < SLICES; k++)
       check_idle_slice(k);
+
+    // Slice 0's SAMPLES and the spine's DROPPED counted past 65,535, a
+    // sample and a dropped beat in almost every cycle. The core reset first
+    // empties every slot, so that the samples need no filtering.
+    note("SAMPLES and DROPPED counted past their low 16 bits");
+    core_reset(16);
+    wait_core_ready();
+    fsw_on           = 1'b0;
+    mem_stray_pct    = 100;
+    mem_gap_pct      = 0;
+    gen_every        = 0;
+    gen_load_pct     = 0;
+    gen_gap_pct      = 0;
+    gen_avoid[0]     = 4;
+    gen_on[0]        = 1'b1;
+    res_ready_pct[0] = 100;
+    while ((results_seen[0] < 65_560 || strays_taken < 65_560) && edge_count < 200_000)
+      @(posedge clk);
+    mem_stray_pct = 0;
+    drain(3000);
+    if (results_seen[0] < 65_560 || strays_taken < 65_560)
+      fail($sformatf("only %0d samples and %0d dropped beats before the counters were read", results_seen[0],
+                     strays_taken));
+    check_idle_slice(0);
+    spine_expect(SPINE_DROPPED, 32'(strays_taken), 32'hFFFF_FFFF);
+  endtask
+
+  // A spine read with rst_n asserted for 200 cycles, offset ns after the
+  // read is queued. It ends with the spine's ID before the reset can have
+  // reached the ring master, or with an error and data 0. Either answer
+  // must come while the reset is still asserted, since the ring master sees
+  // the spine go into reset within a few ring_clk cycles.
+  task automatic spine_reset_access(input int offset);
+    logic        got;
+    logic        error;
+    logic [31:0] value;
+    realtime     asserted;
+    realtime     answered;
+    fork
+      begin
+        ring_access(1'b0, SPINE_STOP, REG_ID, 32'd0, got, error, value);
+        answered = $realtime;
+      end
+      begin
+        #(offset * 1ns);
+        fork
+          core_reset(200);
+          begin
+            @(negedge rst_n);
+            asserted = $realtime;
+          end
+        join
+      end
+    join
+    if (!got)
+      fail($sformatf("no answer to a spine read with the core reset %0d ns after it", offset));
+    else if (error ? value !== 32'd0 : value !== SPINE_ID)
+      fail($sformatf("spine read with the core reset %0d ns after it answered err %b data %h", offset, error, value));
+    else if (answered > asserted + 150.0)
+      fail($sformatf("spine read answered (err %b) %0.1f ns after rst_n was asserted, as the reset ended",
+                     error, answered - asserted));
+    wait_core_ready();
   endtask
 
   // ---------------------------------------------------------------------------
   // reset_core: rst_n alone with bursts outstanding, loads in the first cycle
-  // after; the bus keeps its ten cycles through it
+  // after; the bus keeps its ten cycles through it; rst_n across a spine
+  // register access
   // ---------------------------------------------------------------------------
   task automatic test_reset_core();
     int slice;
@@ -277,6 +340,14 @@
     spine_expect(SPINE_DROPPED, 32'(dropped), 32'hFFFF_FFFF);
     for (int k = 0; k < SLICES; k++)
       check_idle_slice(k);
+
+    // Each cycle of a spine register access, with the core reset. The reset
+    // is swept across the packet's return from the slices, the spine's
+    // request and its acknowledge, so that some accesses see the spine go
+    // into reset while they wait for it.
+    note("Core reset in each cycle of a spine register access");
+    for (int offset = 80; offset <= 140; offset += 2)
+      spine_reset_access(offset);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -424,6 +495,20 @@
     tap_dr(128'd0, 32, captured);
     if (captured[31:0] !== TAP_IDCODE)
       fail($sformatf("IDCODE after TMS reset read %h", captured[31:0]));
+
+    // Capture-IR straight to Exit1-IR and Update-IR, with no shift. Only the
+    // two low bits of the capture are specified, so the instruction that
+    // results is IDCODE or one that selects BYPASS.
+    note("Capture-IR straight to Exit1-IR and Update-IR");
+    tap_ir(IR_BYPASS);
+    tap_moves(16'b1011, 4);
+    if (tap_state != TAP_EXIT1_IR)
+      fail($sformatf("TMS 1,1,0,1 from Run-Test/Idle left the bench TAP in %s", tap_state.name()));
+    tap_moves(16'b01, 2);
+    tap_dr(pattern, 64, captured);
+    if (captured[63:0] !== {pattern[31:0], TAP_IDCODE} && captured[63:0] !== {pattern[62:0], 1'b0})
+      fail($sformatf("after a Capture-IR with no shift the data register shifted %h, neither IDCODE nor BYPASS",
+                     captured[63:0]));
 
     // Pause-DR in the middle of a scan keeps the data
     note("Pause-DR in the middle of a scan keeps the data");
@@ -576,6 +661,11 @@
     ring_noise_pct = 0;
     drain(4000);
     check_idle_slice(4);
+
+    // Writing 1 to STATUS bit 11 with no parity error seen leaves it clear
+    note("STATUS bit 11 written with 1 while clear");
+    ring_expect(1'b1, 4'd4, REG_STATUS, 32'h800, 1'b0, 32'd0, 32'd0);
+    check_idle_slice(4);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -683,6 +773,8 @@
     spine_expect(SPINE_STATUS, 32'b0000, 32'b1110);
     for (int i = 0; i < 4; i++)
       spine_expect(SPINE_BIST + 12'(i), 32'd0, 32'hFFFF_FFFF);
+    for (int k = 0; k < SLICES; k += 3)
+      ring_expect(1'b0, 4'(k), REG_STEALS, 32'd0, 1'b0, 32'd0, 32'hFFFF_FFFF);
 
     // Fresh tiles after BIST
     note("Fresh tiles after BIST");
