@@ -58,9 +58,12 @@ set ring_offset      4.0
 # ---------------------------------------------------------------------------
 set rail_width       0.018
 set rail_pitch       0.54
+# M5 pairs every 2.7 um: with one every 5.4 um, cells in the banks' pin
+# channels stood up to 4 um of rail from a strap and read 0.55% of static
+# drop, over the slice's 0.5% share.
 set m5_width         0.12
 set m5_spacing       0.072
-set m5_pitch         5.4
+set m5_pitch         2.7
 set m5_offset        0.300
 set m6_width         0.288
 set m6_spacing       0.096

@@ -142,6 +142,14 @@ global_connect
 # The spine's scan flops and the slices' scan_en pins share one tree from
 # the port, as inside a slice.
 set levels [build_enable_tree $scan_enable $scan_enable_buffer $scan_enable_fanout]
+# The tree's nets run along the 1 mm spine, some too far for one buffer's
+# edge, so repair may add buffers on them; the tree's own buffers stay.
+foreach net [$block getNets] {
+  if {[regexp {^scan_enable_[0-9]+_[0-9]+_net$} [$net getName]]} {
+    $net setDoNotTouch 0
+    [[$net getFirstOutput] getInst] setDoNotTouch 1
+  }
+}
 global_connect
 detailed_placement
 
