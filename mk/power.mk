@@ -40,6 +40,7 @@ POWER_WINDOW_idle          = --figures idle_from_ns idle_to_ns
 POWER_WINDOW_two_of_eight  = --figures busy_from_ns busy_to_ns
 POWER_LIMITS              := idle 15 two_of_eight 40
 POWER_MACRO_MW            := fakeram7_256x32=1.5 fakeram_256x64=2.5
+POWER_MACRO_LIBS          := $(foreach macro,fakeram7_256x32 fakeram_256x64,$(macro)=$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 POWER_CASE_FILE           := tests/cases/power_idle_full_load.tsv
 POWER_WINDOW_CASE         := tests/cases/power_window_outside.toml
 POWER_BANK_CASE           := tests/cases/power_bank_full_duty.toml
@@ -131,7 +132,7 @@ define bank_power
 	python3 tests/power/bank_duty.py --rtl-saif $(POWER_SLICE_DIR)/workload.rtl.saif \
 	  --from-ns $$(awk '$$1 == "ACTIVITY" { print $$3 }' $(POWER_SLICE_DIR)/workload.trace.log) \
 	  --slice-netlist $(POWER_SLICE_NETLIST) --bank-duty $(POWER_SLICE_DIR)/workload.banks.tsv \
-	  $(addprefix --macro-mw ,$(POWER_MACRO_MW)) --config $(1)
+	  $(addprefix --macro-mw ,$(POWER_MACRO_MW)) $(addprefix --liberty ,$(POWER_MACRO_LIBS)) --config $(1)
 endef
 
 power_banks: $(POWER_SLICE_DIR)/workload.rtl.saif $(POWER_SLICE_NETLIST) tests/power/bank_duty.py

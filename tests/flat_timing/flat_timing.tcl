@@ -242,20 +242,14 @@ foreach {side word} {max setup min hold} {
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-# Judged are the paths between two registers, inside a level or across the
-# hierarchy, and the resets' bounds from the top's ports to every register.
-# Paths between a clocked port and a register are left to each level's own
-# sign-off: their budgets count from the mean clock arrival, which here also
-# counts the other level's registers and so moves with the top's tree.
+# Every endpoint is judged: paths between registers inside a level or
+# across the hierarchy, the resets' bounds, and the clocked ports' budgets,
+# which count from the mean clock arrival at the registers of the flat
+# design, the slices' included.
 set reasons {}
 foreach word {setup hold} {
-  set judged {}
-  foreach key [list registers_${word}_wns resets_${word}_wns] {
-    if {[dict get $figures $key] ne "none"} {
-      lappend judged [dict get $figures $key]
-    }
-  }
-  if {[llength $judged] == 0 || [tcl::mathfunc::min {*}$judged] < 0} {
+  set worst [dict get $figures ${word}_wns]
+  if {$worst eq "none" || $worst < 0} {
     lappend reasons $word
   }
 }
