@@ -61,10 +61,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 # Slice grid
 # ---------------------------------------------------------------------------
-# The M7 straps drop onto each slice's M6 block pins.
+# The M7 straps drop onto each slice's M6 block pins. The drop analysis
+# takes each pin's current at the middle of the pin, so one more pair stands
+# astride the slice's middle, where every pin's current then reaches M7
+# within half a pair of it.
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $slice_master -orient R0
 add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {$m7_pitch / 2}] \
   -offset [expr {$m7_offset + $m7_pitch / 4}]
+set slice_middle [expr {[[[ord::get_db] findMaster $slice_master] getWidth] / 2.0 / $dbu}]
+add_pdn_stripe -grid slices -layer M7 -width $m7_width -spacing $m7_spacing -pitch [expr {2 * $slice_middle}] \
+  -number_of_straps 1 -offset [expr {$slice_middle - $m7_width - $m7_spacing / 2}]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid slices -layers {M7 M8}
 
