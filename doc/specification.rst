@@ -955,8 +955,11 @@ reset and on ``bist_clear``, which the slice raises for the first cycle of
 The slice core is one macro row wide. Its two rows of eight banks stand flush
 with the north and south core edges, and the standard cells fill the central
 band between them and the mouths of the pin channels. The figures in this
-section are those of the first placed slice. The height follows the
-synthesized cell area and is derived again from each new synthesis.
+section are those of the first placed slice. The height followed the
+synthesized cell area up to RTL freeze. There the outline was frozen at
+120.042 x 260.280 um (31,245 um2), a limit of the specification, and the
+floorplan now keeps that height and only reports the one that the cells
+would give.
 
 8.1 Core size
 -------------
@@ -1214,18 +1217,36 @@ the slices' 700 ps and 300 ps.
 The resets are asynchronous. Each is bounded by ``set_max_delay`` with the
 clock latency ignored, and has no hold check. At the top the bound runs
 from the port to every synchronizer of the chip, through the slices' timing
-views, and is one period of the reset's domain. Within a slice the bound
-from the pin to its synchronizers is half a period, and the top's wire to
-the slice pins takes the other half.
+views, and is one period of the clock that samples the reset in that mode.
+Within a slice the bound from the pin to its synchronizers is half a
+period, and the top's wire to the slice pins takes the other half.
 
-=================  ===========  ===========
-Reset              Top          Slice
-=================  ===========  ===========
-``rst_n``          1.0 ns       500 ps
-``fsw_rst_n``      1.0 ns       500 ps
-``ring_rst_n``     10 ns        5.0 ns
-``trst_n``         10 ns        none
-=================  ===========  ===========
+In shift mode the test bypass of every synchronizer is open, so a reset
+reaches the registers' reset inputs directly. The chains then shift at
+100 MHz and the tester changes a reset only between shift cycles, so
+``rst_n`` and ``fsw_rst_n`` are bounded by the 10 ns shift period there,
+not by the functional period. The scan-shift simulation of section 12.4
+fails on any reset edge within a load or unload.
+
+=================  =============  =============  =============  =============
+Reset              Top, func      Top, shift     Slice, func    Slice, shift
+                   and BIST                      and BIST
+=================  =============  =============  =============  =============
+``rst_n``          1.0 ns         10 ns          500 ps         5.0 ns
+``fsw_rst_n``      1.0 ns         10 ns          500 ps         5.0 ns
+``ring_rst_n``     10 ns          10 ns          5.0 ns         5.0 ns
+``trst_n``         10 ns          10 ns          none           none
+=================  =============  =============  =============  =============
+
+Each exception in the constraints names what supports it. The reset bounds
+rest on sign-off's crossing check of the reset entries and on the benches'
+``resets_min`` runs; the shift-mode bounds and the layout's multicycle of
+ten core periods on ``scan_en`` rest on the scan-shift checks
+``resets_held`` and ``scan_en_settled``; the crossing bounds rest on the
+crossing check and on the assertions ``ap_ring_request_stable`` and
+``ap_ring_response_stable`` in the ring stop, the slice registers, the TAP,
+the ring master and the spine registers, which hold a handshake's fields
+still while its request or acknowledge is raised.
 
 Every path between ``clk``, ``ring_clk`` and ``tck`` ends in a two-flop
 synchronizer under a four-phase handshake. It is bounded to one period of
@@ -1413,10 +1434,25 @@ the slice's GDS.
 ``clk`` drives every slice, the spine and the bus stages. Each slice has its
 own clock tree, with the banks' clock pins on the register tree rather than
 on a separate macro tree, so that the banks and their capture registers see
-one insertion delay and few hold buffers are needed on the bank inputs. The
-top's tree drives the eight slice clock pins and the spine's registers,
-balanced against the insertion delay that the slices' timing views give.
-``ring_clk`` and ``tck`` have small trees of their own. Registers that hold
+one insertion delay and few hold buffers are needed on the bank inputs.
+
+The slices' ``clk`` pins stand in a row on their south edges, one slice
+pitch (130.896 um) apart, so the top reaches them through a binary tree
+laid along the spine from a root at the middle of the row: trunks of 261.8,
+130.9 and 65.4 um, each cut into 65.4 um segments by BUFx12f repeaters, so
+that every path from the root to a slice has the same seven repeaters and
+the same wire. The trunks carry a double-width, double-spacing rule on M6
+and M7, and no later repair may change them. Under each slice the leaf
+feeds the slice's pin through one buffer and the spine's sinks nearest that
+slice through another. The tree builder grows only the trees below those
+spine buffers, clock gates and their branches included, and balances them.
+The slices and the eight spine groups are then brought to the latest of
+them at SS by whole delay buffers ahead of their leaf buffers, the slices
+counted at their pins plus the mean of the earliest and latest insertion
+delay of their timing view. ``ring_clk`` reaches the slices' ``ring_clk``
+pins by a tree of the same shape, and ``tck`` has a small tree of its own.
+After the tree the flops of each of the top's scan segments are ordered by
+clock leaf, so that most shift paths join flops of one leaf net. Registers that hold
 data while idle stand behind clock gates whose enables come from registers
 of the previous stage, so that an enable path has almost the whole cycle.
 The gates' test enable is ``scan_en`` or ``test_mode``. All crossings
@@ -1444,9 +1480,17 @@ Sum                    2.4%         3.0%
 The top takes the larger share because its path from the bumps through M9,
 M8 and M7 is long and carries all eight slices' current. Each bump feeds the
 analysis as points spread over its pad on its own M9 strap, since one point
-a bump overstates the drop at this pitch. Macro power for the analysis is
-1.5 mW for each 256x32 bank and 2.5 mW for each 256x64 bank at full enable
-duty, scaled by the duty that the workload run measures.
+a bump overstates the drop at this pitch. Each bank counts at the larger of
+its kit Liberty's power in the full-load window and the requirement's
+figure (1.5 mW for a 256x32 bank, 2.5 mW for a 256x64 bank at full enable
+duty, scaled by the duty that the workload run measures), as section 11.6
+sets out.
+
+At the top the drop analysis takes each slice's power at its M6 supply
+pins, each pin's share at the pin's middle. One more M7 pair therefore
+stands astride each slice's middle, on top of the pairs every 5.4 um, so
+that no pin's current runs more than half a pair along M6 before it meets
+M7.
 
 11.3 Latency
 ------------
@@ -1542,34 +1586,43 @@ full-load window from the top's sign-off configuration and fail when it
 names none, or when the window leaves the phase of their own run.
 
 A bank's enable duty is the share of ``clk`` cycles in the window with
-``ce_in`` high. Its power for the drop analysis is its full-duty power of
-section 11.2 times that duty. The sign-off configuration takes one power for
-every macro of a kind, so each kind is given the duty of its busiest bank,
-and no bank is counted below its own duty. The duties over the slice's
-window are given below.
+``ce_in`` high. The requirement counts a bank at its full-duty power of
+section 11.2 times that duty. The kit's bank views carry power of their own,
+mostly on the clock pin (1.345 pJ on each clock edge, 2.69 mW at 1 GHz with
+the bank clock running, whatever the enable) and 0.129 mW of leakage, and
+the sign-off check counts that power for every bank. A bank counts at the
+larger of the two figures, never at their sum: the sign-off configuration's
+``macro_mw`` adds only the shortfall of the Liberty's power below the
+requirement's figure. The configuration takes one value for every macro of
+a kind, so each kind is given the duty of its busiest bank, and no bank is
+counted below its own duty. The figures over the slice's window are given
+below.
 
-===================  =====  ===========  ===========  =====================
-Macro                Banks  Mean duty    Busiest      Bank power
-===================  =====  ===========  ===========  =====================
-``fakeram7_256x32``  12     0.960        0.971        1.456 mW
-``fakeram_256x64``   4      0.971        0.976        2.439 mW
-===================  =====  ===========  ===========  =====================
+===================  =====  ======  ========  ============  =========  =========
+Macro                Banks  Mean    Busiest   Requirement   Liberty    macro_mw
+                            duty    duty      x duty        power
+===================  =====  ======  ========  ============  =========  =========
+``fakeram7_256x32``  12     0.960   0.971     1.456 mW      2.819 mW   0
+``fakeram_256x64``   4      0.971   0.976     2.439 mW      2.819 mW   0
+===================  =====  ======  ========  ============  =========  =========
+
+The Liberty's power is the larger for both kinds, so the configuration gives
+no ``macro_mw``. The sign-off power check reads 2.84 to 2.88 mW a bank in
+the window, the input pins' switching included.
 
 The top holds no banks of its own. Each slice there counts with the power
 of the slice's own sign-off run, so the top's configuration gives the window
 alone. Over the top's window the 128 banks show the mean and busiest duties
 of the slice bench within 0.001.
 
-The kit's bank views carry power of their own, mostly on the clock pin
-(about 2.8 mW a bank at the typical corner, whatever the enable), and the
-sign-off check adds the bank power above to it. The drop analysis therefore
-takes about 4.3 mW for each 256x32 bank and 5.3 mW for each 256x64 bank,
-more than the requirement counts. The views are used as the kit gives them,
-so the static drop is an overestimate on this account.
+The kit's views are typical-only and take no account of the enable, so the
+banks' power is the kit's estimate at the typical corner.
 
-``make power_banks`` traces the slice bench over the slice's window and
-fails where the bank power in the slice's sign-off configuration differs
-from the measurement by more than 0.01 mW. ``make power_case`` also gives
+``make power_banks`` traces the slice bench over the slice's window, reads
+the Liberty power of each kind from the kit's view, and fails where the
+``macro_mw`` of the slice's sign-off configuration differs from the
+shortfall by more than 0.01 mW, or is missing where the shortfall is above
+zero. ``make power_case`` also gives
 the window check a window that opens at 0 ns, over the first loads, and the
 bank check bank power at full duty, and both must be refused.
 
@@ -2034,6 +2087,17 @@ before every rising edge, and bit ``i`` of chain ``k`` must appear after
 exactly ``i`` plus the chain's length in edges, inverted where the chain
 inverts. A chain that is longer, shorter, broken, stuck or crossed with
 another gives a wrong or unknown bit.
+
+The bench also holds itself to the tester's protocol that the constraints
+rest on (section 9.3). The clock starts one shift period after the pins
+are set. Check ``scan_en_settled`` fails on any ``clk`` edge within one
+shift period (10 ns) of a ``scan_en`` change, and check ``resets_held``
+fails on any edge of a reset between the first shift edge and the last.
+``make scan_shift_cases`` runs, for each level, a netlist with two links
+crossed, a ``scan_en`` change 1 ns before an edge and a reset pulse in
+mid-shift, and passes only where each fails its own check. The top's chain
+table is the one that the clock tree stage writes after it orders the
+segments by clock leaf.
 
 The reset bench starts with every register, memory word, reset and input
 unknown and the clocks running (``clk`` 1.0 ns, ``ring_clk`` 10 ns, ``tck``
