@@ -44,7 +44,7 @@ report_clock_skew -digits 1 > $reports/6_cts_skew_before_repair.rpt
 # Repair
 # ---------------------------------------------------------------------------
 set_opt_config -area_per_period $area_per_period
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

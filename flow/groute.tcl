@@ -26,7 +26,7 @@ global_route -start_incremental
 # spine, routed trunks left 130 ps of skew between branches that the tree
 # builder had balanced on its wire estimate.
 balance_clock_routes $cts_max_skew
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -25,7 +25,7 @@ global_connect
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement

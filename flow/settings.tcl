@@ -53,6 +53,11 @@ set bus_offset       2.0
 set ring_pitch       0.256
 set ring_offset      4.0
 
+# Repair buffers any wire longer than this, in um. Without it an output's
+# driver stood 210 um from its pin, and the top read 0.42 ns of slew at the
+# pin against 0.32 ns.
+set max_wire_length  100
+
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
