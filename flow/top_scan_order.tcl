@@ -43,7 +43,7 @@ proc order_scan_segments {record_in record_out} {
   set chain ""
   set segment {}
   foreach row $rows {
-    lassign $row k position name root
+    lassign $row k old_position name root
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       puts "Error: the chain record names $name, which the design does not hold"
@@ -54,12 +54,13 @@ proc order_scan_segments {record_in record_out} {
       continue
     }
     # A lockup latch ends the segment.
-    incr changed [restitch_segment $segment $inst]
+    lassign [restitch_segment $segment $inst] count order
+    incr changed $count
     if {$k ne $chain} {
       set chain $k
       set position 0
     }
-    foreach flop $segment {
+    foreach flop $order {
       puts $channel "$k\t$position\t[$flop getName]\t$root"
       incr position
     }
@@ -75,10 +76,11 @@ proc order_scan_segments {record_in record_out} {
   return $changed
 }
 
-# The segment's source is the net on its first flop's scan input.
+# The segment's source is the net on its first flop's scan input. Returns
+# the number of scan inputs that changed their source, and the new order.
 proc restitch_segment {flops latch} {
   if {[llength $flops] == 0} {
-    return 0
+    return [list 0 {}]
   }
   set source [[[lindex $flops 0] findITerm SI] getNet]
   set units {}
@@ -122,5 +124,5 @@ proc restitch_segment {flops latch} {
     $input disconnect
     $input connect $previous
   }
-  return $changed
+  return [list $changed $order]
 }

@@ -39,4 +39,6 @@ signoff: layout_all
 ir_pictures:
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_slice/ir/VDD.voltage.csv doc/images/smp_slice_ir_vdd.png 0.7 --width 480
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_slice/ir/VSS.voltage.csv doc/images/smp_slice_ir_vss.png 0.7 --ground --width 480
 	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top/ir/VDD.voltage.csv doc/images/smp_top_ir_vdd.png 0.7 --step 2 --width 1600
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top/ir/VSS.voltage.csv doc/images/smp_top_ir_vss.png 0.7 --ground --step 2 --width 1600
