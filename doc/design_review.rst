@@ -116,3 +116,47 @@ A1    Reset synchronizers assert synchronously (S3)      medium    a reset now t
 A2    TAP reset asynchronously from ``trst_n`` (S2)      low       the TAP is not scanned, so its asynchronous-reset      ``top:test=tap``
                                                                    flops need no scan twin
 ====  =================================================  ========  =====================================================  ===================================
+
+6. Closure
+==========
+
+The first whole sign-off (run 006) and the reviews of its records left the
+findings below. Each row gives the failing case, the fix and the run that
+closes it; runs 007 and 008 are in ``runs/``.
+
+====  =================================================  ========  =====================================================  ===================================
+ID    Failing case                                       Severity  Fix                                                    Covered by
+====  =================================================  ========  =====================================================  ===================================
+C1    Each bank counted at the kit Liberty's power plus  high      a bank counts at the larger of its Liberty power and   run 008 slice ``power`` and ``ir``,
+      the requirement's figure times duty: 72.9 mW of              the requirement's figure times duty; ``macro_mw`` is   ``make power_banks``
+      banks a slice against 27.2 mW                                the shortfall, zero for both kinds
+C2    Top static drop 2.27% against 1.9%, the slices'    high      one M7 pair astride each slice's middle, where the     run 008 top ``ir``
+      current drawn at each M6 pin's middle 2.3 to 3.1             drop analysis draws each pin's current
+      um from the nearest M7 strap
+C3    Slice static drop 0.547% against 0.5% in the       medium    M5 pairs every 2.7 um                                  run 008 slice ``ir``
+      banks' pin channels, 4 um of rail from a strap
+C4    Flat timing in shift mode at SS: ``fsw_rst_n``     medium    the shift mode bounds the resets by the shift period   run 008 flat timing, scan-shift
+      through the slices' reset bypass in 1137 ps                  (10 ns at the top, 5 ns in the slice); the scan-shift  check ``resets_held``
+      against a 1000 ps bound                                      simulation checks that the resets hold
+C5    Flat port paths at -125.7 ps, left to each         high      the slices' views read their extracted wires back      run 008 flat timing
+      level's own sign-off; the views had been written             (they had understated insertion by about 60 ps and
+      on unloaded wires                                            clock-to-output by up to 330 ps); flat timing now
+                                                                   judges every endpoint
+C6    Stock top clock tree: slices' pins 34 ps apart,    high      matched trunks from the row's middle to every slice    run 007e clock report, run 008 top
+      spine registers 60 ps behind the slices'                     pin, tree builder below the spine's leaf buffers,      ``slack`` and ``clocks``
+      registers, 4,058 hold buffers                                leaves balanced to the slices' view insertion
+C7    ``rst_n`` in every register's reset gating,        medium    the bypass mux is built from kit cells in the          run 008 ``crossings`` at both levels
+      passed on a listed reason alone                              synchronizer's wrapper and kept through synthesis
+C8    Timing exceptions stood on their reasons alone     medium    each names its support: crossing and reset entries,    run 008 ``design``, ``bench``;
+                                                                   handshake assertions in the RTL, scan-shift checks     ``make scan_shift_cases``
+                                                                   ``scan_en_settled`` and ``resets_held``
+C9    Slice die grew 14 rows after a new synthesis,      medium    the floorplan keeps the frozen height                  run 008 ``goals`` (``die_area_um2``)
+      past the outline frozen at RTL freeze
+C10   Top ``scan_en`` slew 1.29 ns on a tree kept from   medium    the tree's buffers stay, repair may buffer its nets    run 008 top ``electrical``
+      repair along the 1 mm spine
+C11   Slice output ``bist_fail[12]`` driven from 210 um  medium    the slice's repairs buffer every wire over 100 um      run 008 top ``electrical``
+      away: 0.416 ns at the top against 0.32 ns
+C12   A ``trst_n`` pulse between two ``tck`` edges       low       none: the RTL is frozen; the TAP's reset is for test   open, listed in the README
+      clears the ring packet while ``ring_req`` is                 time, and a ring access must not be running then
+      raised, so the ring master may take mixed bits
+====  =================================================  ========  =====================================================  ===================================

@@ -380,7 +380,10 @@ Reset            Effect, with the others running
 ``trst_n``       The TAP goes to Test-Logic-Reset at once, with IDCODE selected,
                  ``tck`` running or not. An access already taken by the ring
                  master completes and its response is discarded. A BIST run goes
-                 on.
+                 on. ``trst_n`` must not be asserted while a TAP ring request
+                 is raised and not yet taken: it clears the packet at once, and
+                 the ring master, which samples it on ``ring_clk``, may take a
+                 mix of old and cleared bits.
 ===============  ================================================================
 
 After each reset, the first transfer on a port of its domain is accepted at
