@@ -57,5 +57,8 @@ foreach vt {L R SL} {
 # ---------------------------------------------------------------------------
 # Repair on the routed design
 # ---------------------------------------------------------------------------
+# Hold aims 15 ps past the clock: flat timing read the output ports' hold
+# 9 ps below this stage's figure, since there the ports count from a mean
+# arrival that takes in the slices' registers.
 set eco_setup_margin 5
-set eco_hold_margin  10
+set eco_hold_margin  15
