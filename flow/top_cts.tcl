@@ -61,6 +61,14 @@ set_propagated_clock [all_clocks]
 read_constraints
 set_propagated_clock [all_clocks]
 
+# Flat timing counts the clocked outputs from a mean clock arrival that the
+# slices' registers put later, at FF, than the top's own mean, so their hold
+# is repaired here against a reserve. This is the flow's alone: sign-off
+# reads the constraints as they stand.
+foreach ports [list [get_ports req_ready*] [get_ports {res_valid* res_data*}] $axi_out \
+                    [get_ports {fsw_out_valid fsw_out_data*}]] {
+  set_output_delay {*}$core -min [expr {-$output_hold_reserve}] $ports
+}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

@@ -41,6 +41,8 @@ set clock_layers     M6-M7
 set clock_wire_layer M6
 set setup_margin     30
 set hold_margin      10
+# Hold reserve on the clocked outputs, in ps (flat timing's reference)
+set output_hold_reserve 20
 set area_per_period  20
 
 # ---------------------------------------------------------------------------
