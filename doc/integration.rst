@@ -21,7 +21,7 @@ The files that integration receives are listed in section 11.
 
 The block is a rectangle with its origin at the lower left corner, and its
 sides are named below as it stands in R0. The outline, pins and bumps of
-sections 1 to 3 are those of the layout of run 006. The main items of the
+sections 1 to 3 are those of the layout of run 008. The main items of the
 outline are listed below.
 
 =====================  ======================================================
@@ -129,21 +129,22 @@ configuration's bump file and follow the power grid stage.
 ------------------
 
 Every figure below is taken at the typical corner (0.70 V) from the
-sign-off run recorded as run 006, with each slice at the power of its own
+sign-off runs recorded as run 008, with each slice at the power of its own
 run. The drop inside the block is shared between the levels as in the
-specification, section 11.2.
+specification, section 11.2, and ``doc/power.rst`` gives the rest.
 
 ==================================================  ====================
-Figure                                              Run 006
+Figure                                              Run 008
 ==================================================  ====================
-Power of the block, slices included, at full load   755.3 mW
-Power of one slice at full load                     93.5 mW
-Power of the top's own cells                        7.4 mW
-Standard-cell power of the flat design at full      223.2 mW
+Power of the block, slices included, at full load   539 mW
+Power of one slice at full load, banks included     66.3 mW
+Power of the top's own cells                        8.6 mW
+Standard-cell power of the flat design at full      230.9 mW
 load
-Static drop of the top's grid and bumps             2.27% ``VDD``,
-                                                    2.29% ``VSS``
-Static drop inside one slice                        0.47%
+Static drop of the top's grid and bumps             1.25% ``VDD``,
+                                                    1.41% ``VSS``
+Static drop inside one slice                        0.21% ``VDD``,
+                                                    0.26% ``VSS``
 ==================================================  ====================
 
 The bank macros have the kit's typical-only Liberty, so their power, and
@@ -294,7 +295,7 @@ The 308 ``ring_clk`` registers of the spine stand in the middle of chain
 2's segment, between two lockup latches of their own. The TAP's registers
 reset asynchronously and are on no chain.
 
-The lengths of the chains in the layout of run 006 are listed below. Every
+The lengths of the chains in the layout of run 008 are listed below. Every
 slice chain holds 1,683 flops. Slice chain 0 passes the slice's ``ring_clk``
 registers and has three lockup latches, and the other slice chains have
 one.
@@ -303,17 +304,18 @@ one.
 Chain    Spine flops   Lockup latches   Flops in all
 =======  ============  ===============  ================
 0        772           25               14,236
-1        769           9                14,233
-2        1,079         11               14,543
+1        770           9                14,234
+2        1,078         11               14,542
 3        770           9                14,234
-4        769           9                14,234
+4        769           9                14,233
 5        770           9                14,234
-6        769           9                14,233
-7        773           9                14,236
+6        770           9                14,234
+7        772           9                14,236
 =======  ============  ===============  ================
 
-The order of every chain, flop by flop, is written by the scan stage of
-each level's layout.
+The order of every chain, flop by flop, is written by the scan stage of the
+slice's layout and, at the top, by the clock tree stage, which orders each
+spine segment's flops by clock leaf (``6_cts_scan_chains.tsv``).
 
 9.2 Shift protocol
 ------------------
