@@ -21,67 +21,82 @@ sign-off runs in `doc/images/smp_*_ir_vdd.png`.
 ## Status
 
 Both levels are taken from RTL to GDS and signed off whole by the `signoff`
-command. **RTL freeze:** the RTL is frozen at commit `6c5af76`, which no
-report of this pass asked to change; from here on a change to it needs a
-reason from a report, a review or a failing test, given in its commit
-message. The slice passes its whole sign-off run (**SIGNOFF PASS**, run
-006, layout of commit `c26be13`). The top is **not signed off**: its whole
-run (layout of commit `129df88`) passed every check but the static IR drop,
-where it read 2.27% against the top's 1.9% share (SIGNOFF FAIL: 28 checks
-passed, IR failed; DRC passed on 642 of 3,210 windows drawn). The items still open are listed below and in
-`signoff/pending`, and the figures come from the runs named in the table.
+command, the slice first and then the top on that slice (run 008, see
+`runs/008-closing-signoff.rst`). **RTL freeze:** the RTL was frozen at
+commit `6c5af76`; since then it changed only where a report asked for it,
+each change named in its commit (the reset synchronizer's bypass built
+from kit cells, and handshake assertions that synthesis ignores). The
+figures below come from run 008 unless a row names another run: the slice
+at commit `f044fe0`, the top at commit `0bdb086`, whose slice inputs are
+those of `f044fe0`.
+
+- smp_slice: **SIGNOFF PASS** (28 checks).
+- smp_top: @@TOPVERDICT@@
 
 The banks have the kit's typical-only Liberty, so every path through a bank
-is an estimate, and their power in the IR figures is the kit's Liberty power
-plus the requirement's figure scaled by the enable duty (see Open items).
+is an estimate, and so is their power, which sign-off takes from that
+Liberty (2.82 mW a bank with its clock running, more than the requirement's
+1.5 or 2.5 mW times duty, so nothing is added to it).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | sign-off bench, workload |
-| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | sign-off bench, workload |
-| Sample latency without refill writes | 22 cycles or less | 14 | slice bench, latency |
-| Frame-store bus latency | exactly 10 | 10 | top bench, workload |
-| Slice setup and hold, every mode and corner | 0 ps | +45.2 ps, +8.6 ps | run 006, slice sign-off |
-| Top setup and hold, every mode and corner (slices by their views) | 0 ps | +33.3 ps, +2.0 ps | run 006, top sign-off |
-| Flat timing, both levels' netlists and parasitics | 0 ps | 5 of 6 mode and corner runs pass; **shift at SS -136.9 ps (open)** | run 006, `make flat_timing` |
-| Slice cells | estimate 27,000, ceiling 54,000 | 42,727 synthesized, 57,092 placed with buffers and taps | run 006 |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 12,219 synthesized, 28,115 routed without taps and fill (4,058 of them hold buffers) | run 006 |
-| SLVT share of cells | 28% or less | 6.9% slice, 4.4% top | CI, `make targets_slice targets_top` |
-| Slice utilization outside the banks | 50% (45 to 55%) | 46.2% routed | CI, `make targets_slice` |
-| Channels between slices | 12 um, no cells | 10.854 um, none | CI, `make targets_top` |
-| Clock slew at every clock pin | 80 ps | 62.2 ps slice, 63.1 ps top (SS) | `make targets_slice targets_top` |
-| Static IR drop | 0.5% slice, 1.9% top | 0.47% slice; **2.27% top (open)** | run 006 |
-| Idle and two-of-eight power | 15% and 40% of full load | 8.82% and 31.85% of 223.2 mW | run 006, `make power_figures` |
-| Line and branch coverage | 90% | slice 100%, 99.6%; top 98.5%, 98.0% | CI, `make coverage_slice coverage_top` |
-| Mutants caught | 26 of 30, 14 of 20 | slice and top pass (survivors in the run logs) | CI |
+| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 008, sign-off bench |
+| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 008, sign-off bench |
+| Sample latency without refill writes | 22 cycles or less | 14 | 008, slice bench |
+| Frame-store bus latency | exactly 10 | 10 | 008, top bench |
+| Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 008, slice sign-off |
+| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | @@TOPSLACK@@ | 008, top sign-off |
+| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +21.5 ps, **hold -4.13 ps at FF on one output port (open)** on the layout of run 008; on the top of `c14c838` (partial runs): +7.6 ps, +10.3 ps | 008, `make flat_timing` |
+| Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 008 |
+| Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 008 |
+| Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed with buffers and taps | 008 |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 12,180 synthesized, 29,828 placed and routed without taps and fill (7,705 of them hold buffers) | 008 |
+| SLVT share of cells | 28% or less | 5.2% slice, 3.9% top | 008, `make targets_slice targets_top` |
+| Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 008, `make targets_slice` |
+| Channels between slices | 12 um, no cells | 10.854 um, none | 008, `make targets_top` |
+| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 67.1 ps top (SS) | 008, `make targets_slice targets_top` |
+| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 008 |
+| Full-load power | for the record | slice 66.3 mW; top 539 mW with the slices (8.6 mW its own cells); standard cells of the flat design 230.9 mW | 008 |
+| Idle and two-of-eight power | 15% and 40% of full load | 7.95% and 31.39% of 230.9 mW | 008, `make power_figures` |
+| Line and branch coverage | 90% | slice 100%, 99.6%; top @@COV@@ | 008 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top @@MUT@@ | 008 |
 
 ## Open items
 
 Each open item stands in `signoff/pending` with its figure, and the run
-record says what was run for it.
+records say what was run for it.
 
-- Top static IR drop: 2.27% on VDD and 2.29% on VSS against the top's 1.9%
-  share, worst where the slices' current enters their M6 pins (6.7% with
-  the first grid). Each slice counts at its own run's 93.5 mW, of which
-  45.7 mW is the kit bank Liberty's own power beside the requirement's bank
-  figure.
-- Flat timing in shift mode at SS: `fsw_rst_n` reaches the slices' bus
-  stages through their test-mode reset bypass in 1189 ps against the shift
-  constraints' 1000 ps bound on resets. The slices' views are written in
-  the functional mode and carry no such arc, so the top's own sign-off does
-  not see it. The bound follows the functional mode's, although the tester
-  holds the resets inactive while the chains shift; changing it changes the
-  constraints of every stage.
-- The kit's bank Liberty has internal power of its own (about 2.8 mW a bank),
-  and sign-off adds the configured bank power to it, so the IR drop counts
-  the banks at more than the requirement's 1.5 and 2.5 mW times their duty.
-- The top's clock tree is balanced on its wire estimate to about 27 ps but
-  reads 140 to 180 ps between branches on its routes, which costs about
-  4,000 hold buffers in the spine. The top's `scan_en` is buffered by the
-  placer's repair, not by a tree of its own as in the slice.
-- The reset synchronizer's test bypass is folded by synthesis into each
-  register's reset gating with a redundant term, so sign-off's crossing
-  check takes the raw `rst_n` into those cones on the listed reason alone.
+- **The top's netlist simulations (run 008, open):** the top's netlist runs
+  with the slices as RTL from random starts, and the slice RTL's handshake
+  assertions fired at 2 and 9 ns, while each slice's synchronized reset was
+  still random. Commit `dfd9cc0` holds them off for the first 100 ns; a
+  partial top run of the simulations then passed 24 of 24. The whole runs
+  of both levels on that RTL are not yet made (synthesis ignores the
+  assertions, and the netlists are unchanged).
+- **Flat timing (run 008, open):** one endpoint at FF, the output
+  `axi_arid[2]`, misses hold by 4.13 ps in every mode, because flat timing
+  counts the outputs from a mean clock arrival that the slices' registers
+  put about 16 ps later than the top's own mean. Commit `c14c838` repairs
+  the top's clocked outputs against a 20 ps reserve; a top built so, timed
+  flat with run 008's slice on a partial run's parasitics, passed every
+  endpoint (setup +7.6 ps, hold +10.3 ps). Its whole run is not yet made.
+- The top's hold buffers: 7,705 on the run 008 layout, against 4,058 in
+  run 006, because the slices' views now carry their extracted wires and
+  hold is repaired to 15 ps rather than 5 ps. Built from the same views and
+  margins, the matched trunks need 31% fewer than the stock tree (run 007).
+- A `trst_n` pulse between two `tck` edges clears the TAP's ring packet
+  while its request is still raised, so the ring master could take mixed
+  bits; the interface now says that `trst_n` must not be asserted then
+  (review finding C12, found by a probe of the top bench).
+- The top bench's runs take 44 s in all, over the 40 s that sign-off
+  suggests; the counter-carry checks need 65,560 cycles.
+- In the project's own simulator, the top bench's `reset_ring` and
+  `resets_min` runs fail, while they pass in sign-off's; not investigated.
+- Three top mutants survive that no port shows (a case arm for a level that
+  bank 10 never holds, a constant bit of an unused swizzle row, and the
+  BUILDS counter's carry after 65,536 builds); the bars pass.
+- Hand-off views are built by `make handoff` but not yet committed or held
+  equal by sign-off, and release 1.0 is not made.
 
 ## Layout
 
@@ -109,7 +124,8 @@ the `signoff` command, which is the project's sign-off.
 | `make final`, `make top_final SLICE_DB=build/smp_slice/9_final.odb` | each level through its final database, DEF and netlist; `slice_gds` and `top_gds` merge the GDS |
 | `make flat_timing`, `make power_figures` | flat timing and the idle and two-of-eight power figures, on the whole sign-off runs' netlists and parasitics |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
-| `make pictures`, `make ir_pictures` | the layout pictures and IR maps in `doc/images/` |
+| `make pictures`, `make ir_pictures` | the layout pictures and the IR maps of both rails in `doc/images/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, databases, LEF, Liberty and SPEF at SS, TT and FF, netlists, the SDC of each mode, and a manifest); see `doc/integration.rst` |
 
 Each stage writes a database and rebuilds only when the content of its
 inputs changes. Synthesis and layout run at eight threads, at which they
