@@ -7,19 +7,19 @@ smp_slice,bench_full_load_to_ns,13514
 smp_slice,bench_max_latency_cycles,14
 smp_slice,bench_refill_rate_milli,920
 smp_slice,bench_steady_rate_milli,1000
-smp_slice,cell_area_um2,9491.55
+smp_slice,cell_area_um2,9756.91
 smp_slice,core_area_um2,22225.6
 smp_slice,die_area_um2,31244.5
-smp_slice,excepted_endpoints,4336
+smp_slice,excepted_endpoints,1686
 smp_slice,exceptions,30
-smp_slice,hold_slack_ns,0.008566
+smp_slice,hold_slack_ns,0.013896
 smp_slice,max_delays_ns,6.5
 smp_slice,period_ns,1
-smp_slice,power_mw,93.4925
-smp_slice,setup_slack_ns,0.045186
-smp_slice,synth_cells,42727
+smp_slice,power_mw,66.2645
+smp_slice,setup_slack_ns,0.030961
+smp_slice,synth_cells,44716
 smp_slice,timed_endpoints,84905
-smp_slice,wire_length_um,511121
+smp_slice,wire_length_um,516721
 smp_top,bench_bus_latency_cycles,10
 smp_top,bench_busy_from_ns,1059
 smp_top,bench_busy_to_ns,4059
@@ -29,16 +29,16 @@ smp_top,bench_idle_from_ns,2402
 smp_top,bench_idle_to_ns,4402
 smp_top,bench_refill_rate_milli,920
 smp_top,bench_steady_rate_milli,1000
-smp_top,cell_area_um2,4553.28
+smp_top,cell_area_um2,4589.92
 smp_top,core_area_um2,312680
 smp_top,die_area_um2,318553
-smp_top,excepted_endpoints,5012
+smp_top,excepted_endpoints,3394
 smp_top,exceptions,53
-smp_top,hold_slack_ns,0.001982
+smp_top,hold_slack_ns,0.007048
 smp_top,max_delays_ns,11
 smp_top,period_ns,1
-smp_top,power_mw,755.32
-smp_top,setup_slack_ns,0.033298
-smp_top,synth_cells,12219
+smp_top,power_mw,538.796
+smp_top,setup_slack_ns,0.042042
+smp_top,synth_cells,12172
 smp_top,timed_endpoints,58703
-smp_top,wire_length_um,673023
+smp_top,wire_length_um,703642

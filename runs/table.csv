@@ -21,3 +21,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 005f,smp_top,eco,0.0660,0.0,0.0057,-,0,-,-,005-top-routed.rst
 006a,smp_slice,signoff,0.0452,0.0,0.0086,-,0,9491.6,57092,006-whole-signoff.rst
 006b,smp_top,signoff,0.0333,0.0,0.0020,-,0,4553.3,28115,006-whole-signoff.rst
+007a,smp_slice,signoff,0.0332,0.0,0.0143,-,0,9842.6,61032,007-closure-trials.rst
+008a,smp_slice,signoff,0.0310,0.0,0.0139,-,0,9756.9,61032,008-closing-signoff.rst
+008b,smp_top,signoff,0.0420,0.0,0.0070,-,0,4589.9,29828,008-closing-signoff.rst

@@ -12,17 +12,25 @@ corner (0.63 V, 100 C).
 
 ![Routed slice: two rows of eight banks, logic and wiring between](doc/images/smp_slice_final.png)
 
-The picture shows the routed slice (120.0 x 260.3 um) from its GDS, drawn
-by `flow/gds_picture.py` (`make pictures`). The routed top (1064.8 x 299.2
-um, eight slices over the spine) is in `doc/images/smp_top_final.png`, the
-placements in `doc/images/smp_*_place.png`, and the static IR maps of the
-sign-off runs in `doc/images/smp_*_ir_vdd.png`.
+The picture shows the routed slice of run 008 (120.0 x 260.3 um) from its
+GDS, drawn by `flow/gds_picture.py` (`make pictures`). The routed top of
+run 008 (1064.8 x 299.2 um, eight slices over the spine) is in
+`doc/images/smp_top_final.png`, the placements of run 006 in
+`doc/images/smp_*_place.png`, and the static IR maps of both rails of the
+run 008 sign-off runs in `doc/images/smp_*_ir_vdd.png` and `_ir_vss.png`.
+Power and drop are summarized in `doc/power.rst`, and the notes for chip
+integration are `doc/integration.rst`.
 
 ## Status
 
-Both levels are taken from RTL to GDS and signed off whole by the `signoff`
-command, the slice first and then the top on that slice (run 008, see
-`runs/008-closing-signoff.rst`). **RTL freeze:** the RTL was frozen at
+Both levels are taken from RTL to GDS and were signed off whole by the
+`signoff` command, the slice first and then the top on that slice (run 008,
+see `runs/008-closing-signoff.rst`; the causes found on the way are in run
+007). **The design is not signed off:** the slice passes, and the top
+failed its netlist simulations in run 008, on assertions new in this pass,
+and flat timing missed hold by 4.13 ps on one output. Both have fixes at
+the head of `main` (commits `dfd9cc0` and `c14c838`) that partial runs
+passed, but the whole runs on them are not yet made. **RTL freeze:** the RTL was frozen at
 commit `6c5af76`; since then it changed only where a report asked for it,
 each change named in its commit (the reset synchronizer's bypass built
 from kit cells, and handshake assertions that synthesis ignores). The
@@ -31,7 +39,7 @@ at commit `f044fe0`, the top at commit `0bdb086`, whose slice inputs are
 those of `f044fe0`.
 
 - smp_slice: **SIGNOFF PASS** (28 checks).
-- smp_top: @@TOPVERDICT@@
+- smp_top: **SIGNOFF FAIL** in run 008 on its netlist simulations alone (28 checks passed, among them slack, IR, DRC on 642 of 3,210 windows drawn, LVS trace and levels); pending, fixed at `dfd9cc0` by a partial run.
 
 The banks have the kit's typical-only Liberty, so every path through a bank
 is an estimate, and so is their power, which sign-off takes from that
@@ -45,7 +53,7 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 | Sample latency without refill writes | 22 cycles or less | 14 | 008, slice bench |
 | Frame-store bus latency | exactly 10 | 10 | 008, top bench |
 | Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 008, slice sign-off |
-| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | @@TOPSLACK@@ | 008, top sign-off |
+| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | +42.0 ps, +7.0 ps | 008, top sign-off |
 | Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +21.5 ps, **hold -4.13 ps at FF on one output port (open)** on the layout of run 008; on the top of `c14c838` (partial runs): +7.6 ps, +10.3 ps | 008, `make flat_timing` |
 | Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 008 |
 | Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 008 |
@@ -58,8 +66,8 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 | Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 008 |
 | Full-load power | for the record | slice 66.3 mW; top 539 mW with the slices (8.6 mW its own cells); standard cells of the flat design 230.9 mW | 008 |
 | Idle and two-of-eight power | 15% and 40% of full load | 7.95% and 31.39% of 230.9 mW | 008, `make power_figures` |
-| Line and branch coverage | 90% | slice 100%, 99.6%; top @@COV@@ | 008 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top @@MUT@@ | 008 |
+| Line and branch coverage | 90% | slice 100%, 99.6%; top 99.5%, 99.1% (7 items excluded with reasons) | 008 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top pass (3 survivors that no port shows) | 008 |
 
 ## Open items
 
