@@ -50,7 +50,7 @@ repaired to 15 ps in the flow, which leaves margin for flat timing.
 Top
 ===
 
-The top's whole run (``-j 4``) took 2 h 14 min, the drawn DRC windows 1 h 10 min of it. It judged the top on the
+The top's whole run (``-j 4``) took 2 h 14 min, most of it in DRC on the 642 windows drawn. It judged the top on the
 slice of the run above (levels) and counted each slice at that run's
 66.26 mW::
 
@@ -71,7 +71,7 @@ Setup slack, worst mode/corner  +33.3 ps              +42.0 ps
 Hold slack, worst mode/corner   +2.0 ps (FF)          +7.0 ps (FF)
 Static IR drop, VDD and VSS     2.27%, 2.29%          1.25%, 1.41%
 Power, with the slices          755.3 mW              539 mW (8.6 mW own)
-Cells synthesized, routed       12,219, 28,115        12,180, 29,828
+Cells synthesized, routed       12,219, 28,115        12,172, 29,828
 Hold buffers                    4,058                 7,705
 Die                             318,553 um2           318,553 um2 (frozen)
 ==============================  ====================  ====================

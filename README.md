@@ -58,7 +58,7 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 | Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 008 |
 | Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 008 |
 | Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed with buffers and taps | 008 |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 12,180 synthesized, 29,828 placed and routed without taps and fill (7,705 of them hold buffers) | 008 |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 12,172 synthesized, 29,828 placed and routed without taps and fill (7,705 of them hold buffers) | 008 |
 | SLVT share of cells | 28% or less | 5.2% slice, 3.9% top | 008, `make targets_slice targets_top` |
 | Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 008, `make targets_slice` |
 | Channels between slices | 12 um, no cells | 10.854 um, none | 008, `make targets_top` |
