@@ -134,7 +134,7 @@ Not run or not met here
 
 - The top's drop with the slices' power was not read in this record (007b);
   run 008 reads it.
-- A helper's probe of the TAP found that ``trst_n`` between two ``tck``
+- A probe of the TAP with the top bench found that ``trst_n`` between two ``tck``
   edges clears the ring packet while ``ring_req`` is still raised, so the
   ring master may take a packet of mixed old and cleared bits if the TAP is
   reset in mid-access. The RTL is frozen; this stays listed as a weakness.
