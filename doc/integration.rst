@@ -447,6 +447,19 @@ manifest also gives the commit and whether the checkout had changes. Each
 view is built by a rule of its own, so only the views whose inputs changed
 are written again.
 
+11.3 Committed views
+--------------------
+
+The views that integration reads first, the top's LEF, its three timing
+models and its three mode constraint files, are also committed under
+``views/``. ``make views`` builds the hand-off and copies them there. The
+top's sign-off run holds each committed file equal to the one that
+``make handoff`` has just built (Liberty figures within 1% or 0.5 ps), so
+the committed views always belong to the layout that the run judged.
+``make signoff`` builds the hand-off before the top's run for that reason.
+Each committed file starts with a line that names its generator. The other
+files of section 11.1 are build products and are not committed.
+
 12. Open items
 ==============
 

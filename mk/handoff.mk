@@ -35,7 +35,7 @@ HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
     $(foreach role,$(HANDOFF_ROLES),_$(role).lib _$(role).spef) \
     $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
-.PHONY: handoff handoff_files
+.PHONY: handoff handoff_files views
 
 # The top is built on the routed slice, as in the full layout run.
 handoff:
@@ -129,3 +129,17 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_FILES) FORCE
 	    done; } > $@.new
 	@mv $@.new $@
 	@cat $@
+
+# ---------------------------------------------------------------------------
+# Committed views
+# ---------------------------------------------------------------------------
+# The top's abstract, timing views and mode constraints are committed under
+# views/, as integration reads them first. Sign-off holds the committed
+# files equal to the ones that make handoff has just built; this target
+# writes them again from that build.
+VIEW_FILES := smp_top.lef $(foreach role,$(HANDOFF_ROLES),smp_top_$(role).lib) \
+  $(foreach mode,$(HANDOFF_MODES),smp_top_$(mode).sdc)
+
+views: handoff
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/

@@ -26,9 +26,15 @@ own_checks:
 	$(MAKE) power_figures power_banks power_case
 	$(MAKE) gds_case SLICE_DB=$(SLICE)/9_final.odb
 
+# SIGNOFF_FLAGS passes more options to both whole runs: --release for the
+# release bars, --record to renew runs/signoff.csv. The hand-off views are
+# built before the top's run, which holds the committed views equal to them.
+SIGNOFF_FLAGS ?=
+
 signoff: layout_all
-	signoff run signoff/smp_slice.toml --out $(SIGNOFF_DIR)/smp_slice -j $(THREADS)
-	signoff run signoff/smp_top.toml --out $(SIGNOFF_DIR)/smp_top -j $(THREADS)
+	$(MAKE) handoff
+	signoff run signoff/smp_slice.toml --out $(SIGNOFF_DIR)/smp_slice -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/smp_top.toml --out $(SIGNOFF_DIR)/smp_top -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own_checks
 
 # ---------------------------------------------------------------------------
