@@ -1014,6 +1014,7 @@ module smp_top_tb;
     rst_n <= 1'b0;
     repeat (cycles) @(negedge clk);
     rst_n <= 1'b1;
+    wait (rst_n);
   endtask
 
   task automatic fsw_reset(input int cycles);
@@ -1021,6 +1022,7 @@ module smp_top_tb;
     fsw_rst_n <= 1'b0;
     repeat (cycles) @(negedge clk);
     fsw_rst_n <= 1'b1;
+    wait (fsw_rst_n);
   endtask
 
   task automatic ring_reset(input int cycles);
@@ -1028,6 +1030,10 @@ module smp_top_tb;
     ring_rst_n <= 1'b0;
     repeat (cycles) @(negedge ring_clk);
     ring_rst_n <= 1'b1;
+
+    // Return only once the release has landed. A caller that starts a ring
+    // access in the same time step would otherwise still see the reset low.
+    wait (ring_rst_n);
   endtask
 
   task automatic tap_trst(input real length_ns);
