@@ -29,16 +29,16 @@ smp_top,bench_idle_from_ns,2402
 smp_top,bench_idle_to_ns,4402
 smp_top,bench_refill_rate_milli,920
 smp_top,bench_steady_rate_milli,1000
-smp_top,cell_area_um2,4589.92
+smp_top,cell_area_um2,4662.65
 smp_top,core_area_um2,312680
 smp_top,die_area_um2,318553
 smp_top,excepted_endpoints,3394
 smp_top,exceptions,53
-smp_top,hold_slack_ns,0.007048
+smp_top,hold_slack_ns,0.010096
 smp_top,max_delays_ns,11
 smp_top,period_ns,1
 smp_top,power_mw,538.796
-smp_top,setup_slack_ns,0.042042
+smp_top,setup_slack_ns,0.02912
 smp_top,synth_cells,12172
 smp_top,timed_endpoints,58703
-smp_top,wire_length_um,703642
+smp_top,wire_length_um,710779
