@@ -122,7 +122,7 @@ A2    TAP reset asynchronously from ``trst_n`` (S2)      low       the TAP is no
 
 The first whole sign-off (run 006) and the reviews of its records left the
 findings below. Each row gives the failing case, the fix and the run that
-closes it; runs 007 and 008 are in ``runs/``.
+closes it; runs 007 to 009 are in ``runs/``.
 
 ====  =================================================  ========  =====================================================  ===================================
 ID    Failing case                                       Severity  Fix                                                    Covered by
@@ -159,4 +159,17 @@ C11   Slice output ``bist_fail[12]`` driven from 210 um  medium    the slice's r
 C12   A ``trst_n`` pulse between two ``tck`` edges       low       none: the RTL is frozen; the TAP's reset is for test   open, listed in the README
       clears the ring packet while ``ring_req`` is                 time, and a ring access must not be running then
       raised, so the ring master may take mixed bits
+C13   The top's netlist runs start the slices' RTL from  high      the two handshake assertions are held off for the      run 009 top ``gatesim``
+      random states, and the slice RTL's ring                      first 100 ns of a run
+      handshake assertions fired at 2 and 9 ns, before
+      the slices' resets had acted
+C14   Flat timing at FF: ``axi_arid[2]`` missed hold by  medium    the top's clocked outputs are repaired for hold        run 009 flat timing
+      4.13 ps, counted from a mean clock arrival that              against a 20 ps reserve in the layout flow
+      the slices' registers put 16 ps later than the
+      top's own
+C15   The top bench's reset tasks released a reset by a  medium    each reset task returns only once its release has      run 009 top ``bench``; the top's
+      nonblocking assignment and returned in the same              landed                                                 12 runs in the project's simulator
+      time step, so a ring access started at once saw
+      the reset still low; the project's simulator
+      failed ``reset_ring`` and ``resets_min``
 ====  =================================================  ========  =====================================================  ===================================

@@ -21,7 +21,7 @@ The files that integration receives are listed in section 11.
 
 The block is a rectangle with its origin at the lower left corner, and its
 sides are named below as it stands in R0. The outline, pins and bumps of
-sections 1 to 3 are those of the layout of run 008. The main items of the
+sections 1 to 3 are those of the layout of release 1.0 (run 009). The main items of the
 outline are listed below.
 
 =====================  ======================================================
@@ -129,17 +129,17 @@ configuration's bump file and follow the power grid stage.
 ------------------
 
 Every figure below is taken at the typical corner (0.70 V) from the
-sign-off runs recorded as run 008, with each slice at the power of its own
+release sign-off runs (run 009), with each slice at the power of its own
 run. The drop inside the block is shared between the levels as in the
 specification, section 11.2, and ``doc/power.rst`` gives the rest.
 
 ==================================================  ====================
-Figure                                              Run 008
+Figure                                              Run 009
 ==================================================  ====================
-Power of the block, slices included, at full load   539 mW
+Power of the block, slices included, at full load   539.2 mW
 Power of one slice at full load, banks included     66.3 mW
-Power of the top's own cells                        8.6 mW
-Standard-cell power of the flat design at full      230.9 mW
+Power of the top's own cells                        9.1 mW
+Standard-cell power of the flat design at full      231.2 mW
 load
 Static drop of the top's grid and bumps             1.25% ``VDD``,
                                                     1.41% ``VSS``
@@ -295,7 +295,7 @@ The 308 ``ring_clk`` registers of the spine stand in the middle of chain
 2's segment, between two lockup latches of their own. The TAP's registers
 reset asynchronously and are on no chain.
 
-The lengths of the chains in the layout of run 008 are listed below. Every
+The lengths of the chains in the layout of run 009 are listed below. Every
 slice chain holds 1,683 flops. Slice chain 0 passes the slice's ``ring_clk``
 registers and has three lockup latches, and the other slice chains have
 one.

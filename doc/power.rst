@@ -12,15 +12,14 @@ mesh. This document gives the three standard-cell power figures that the
 requirement budgets, the banks' power on the basis that the specification
 settles (section 11.6), and the static drop of each level. Every figure
 names the run and the commit of the layout it was taken on. The layouts are
-those of run 008: the slice of commit ``f044fe0`` and the top of commit
-``0bdb086``.
+those of release 1.0, run 009 on commit ``2b84a33``.
 
 1. Standard-cell power
 ======================
 
 The three figures are standard-cell power of the whole design, the top's
 netlist with its eight slice netlists and the extracted parasitics of both
-levels' run 008 sign-off, in the functional mode at TT. The activity comes
+levels' run 009 sign-off, in the functional mode at TT. The activity comes
 from the top bench on the RTL, mapped onto the netlists register by register
 (specification, section 11.5). ``make power_figures`` prints them and fails
 where a ratio passes its limit. The banks are left out, as the requirement
@@ -31,15 +30,15 @@ The figures are listed below, in mW.
 ==============  ===========================  ========  ==========  ========  =======
 Figure          Window of the top bench      Power     Ratio       Limit     Result
 ==============  ===========================  ========  ==========  ========  =======
-Full load       ``workload``, 3,575 to       230.9     100%        --        --
+Full load       ``workload``, 3,575 to       231.2     100%        --        --
                 6,855 ns
-Idle            ``idle``, 2,400 to 4,400 ns  18.4      7.95%       15%       pass
-Two of eight    ``two_of_eight``, 1,039 to   72.5      31.39%      40%       pass
+Idle            ``idle``, 2,400 to 4,400 ns  18.4      7.96%       15%       pass
+Two of eight    ``two_of_eight``, 1,039 to   72.5      31.37%      40%       pass
                 4,039 ns
 ==============  ===========================  ========  ==========  ========  =======
 
-Of the full-load figure, 32.9 mW is the clock network, 131.0 mW internal
-power, 99.2 mW switching and 0.6 mW leakage. Idle power is mostly the
+Of the full-load figure, 32.9 mW is the clock network, 131.2 mW internal
+power, 99.4 mW switching and 0.6 mW leakage. Idle power is mostly the
 clock trees up to the clock gates and the registers that cannot be gated.
 
 2. Banks
@@ -53,7 +52,7 @@ leakage, 2.819 mW a bank at 1 GHz, which is the larger for both kinds
 banks have a mean enable duty of 0.962 (0.943 to 0.976). At the
 requirement's figure times that duty they would draw 215.8 mW in all; at
 the Liberty's, which the drop analysis counts, they draw about 366 mW
-(2.84 to 2.88 mW each in the slice's sign-off power check, run 008).
+(2.84 to 2.88 mW each in the slice's sign-off power check, run 009).
 
 3. Static drop
 ==============
@@ -67,13 +66,13 @@ static and linear, so the drop at 1.25 times is 1.25 times the figure.
 =============  ===================  ===================  ==============================
 Level          VDD at full load     VSS at full load     VDD, VSS at 1.25 times
 =============  ===================  ===================  ==============================
-Slice          0.21% (1.48 mV)      0.26% (1.79 mV)      0.26%, 0.33%
-Top            1.25% (8.73 mV)         1.41% (9.86 mV)         1.56%, 1.76%
-Sum            1.46%           1.67%           1.83%, 2.09% (limit 3%)
+Slice          0.21% (1.48 mV)      0.26% (1.79 mV)      0.27%, 0.32%
+Top            1.25% (8.73 mV)      1.41% (9.87 mV)      1.56%, 1.76%
+Sum            1.46%                1.67%                1.82%, 2.08% (limit 3%)
 =============  ===================  ===================  ==============================
 
-The top's figures count 539 mW in all, the slices' 530 mW and the top's
-own 8.6 mW. Its worst drop on both rails lies at the middle of a slice's
+The top's figures count 539.2 mW in all, the slices' 530.1 mW and the
+top's own 9.1 mW. Its worst drop on both rails lies at the middle of a slice's
 M6 supply pins (``g_slice[1]``, x = 205.17 um), where the drop analysis
 draws each pin's current. Both lie more than 10% under the top's 1.9%
 share. The maps of both levels and both rails, from the same runs, are
