@@ -16,28 +16,34 @@ under the release bars (run 009), and so did the project's own checks.
 1. Contents
 ===========
 
-The release holds the sources that build both levels and the committed
-views of the top. They are listed below.
+The release commit holds the sources that build both levels and the
+committed views of the top. They are listed below. These notes and the run
+record of run 009 were added in the commit that follows it, and change
+nothing that the build or sign-off reads.
 
-====================  ===================================================
-Item                  Content
-====================  ===================================================
-``rtl/``              RTL of both levels, frozen since commit ``6c5af76``
-                      except for the changes named in the README
-``sdc/``              constraints of each level in the functional, scan
-                      shift and BIST modes
-``flow/``             layout scripts of every stage of both levels, the
-                      hand-off views and the GDS merge
-``tb/``, ``model/``   testbenches of both levels, reference model and the
-                      Murphi models of the slot-order protocol
-``tests/``            the project's own checks (targets, netlist
-                      simulations, flat timing, power figures)
-``signoff/``          sign-off configuration of both levels
-``views/``            the top's LEF, its timing views at SS, TT and FF and
-                      its constraints in each mode
-``doc/``              specification, interface, integration notes, power
-                      and drop, review findings and these notes
-====================  ===================================================
+=======================  ===================================================
+Item                     Content
+=======================  ===================================================
+``rtl/``                 RTL of both levels, frozen since commit ``6c5af76``
+                         except for the changes named in the README
+``sdc/``                 constraints of each level in the functional, scan
+                         shift and BIST modes
+``flow/``                layout scripts of every stage of both levels, the
+                         hand-off views and the GDS merge
+``tb/``, ``model/``      testbenches of both levels, reference model and the
+                         Murphi models of the slot-order protocol
+``tests/``               the project's own checks (targets, netlist
+                         simulations, flat timing, power figures)
+``signoff/``             sign-off configuration of both levels
+``tools/``               how synthesis, layout, simulation and equivalence
+                         are run, with the tools' versions
+``Makefile``, ``mk/``    the build of both levels, the hand-off and the
+                         project's own checks
+``views/``               the top's LEF, its timing views at SS, TT and FF and
+                         its constraints in each mode
+``doc/``                 specification, interface, integration notes, power
+                         and drop, and review findings
+=======================  ===================================================
 
 2. Views
 ========
@@ -48,14 +54,15 @@ the LEF abstract, the timing views and SPEF at SS, TT and FF, the
 constraints of each mode and a manifest with each file's SHA-256. Each
 timing view is written in a session with only its own corner loaded. The
 top's LEF, Liberty and SDC are also committed under ``views/``, and the
-top's sign-off run holds them equal to the ones just built. The integration
-notes describe every file.
+top's sign-off run holds them equal to the ones just built. In the
+release run the manifest gave commit ``2b84a33`` with a clean tree. The
+integration notes describe every file.
 
 3. Figures
 ==========
 
 Every figure below comes from run 009, the release runs on commit
-``2b84a33`` (``runs/009-release.rst``).
+``2b84a33``, whose record gives the reports' lines.
 
 ==========================================  ==========================  ==================================
 Figure                                      Limit                       Release 1.0
