@@ -8,7 +8,7 @@
 
 Release 1.0 is commit ``2b84a33``. A clean clone of it, with an empty build
 folder, ran ``make signoff SIGNOFF_FLAGS=--release THREADS=4``: both levels
-from RTL to GDS at eight threads (5 min 31 s), the hand-off views, the
+from RTL to GDS at eight threads (about 5 min), the hand-off views, the
 whole sign-off of the slice and then of the top under the release bars, and
 the project's own checks. Both levels rebuilt to DEFs identical to those of
 an earlier clean clone of ``a2a5561``, whose layout inputs are the same.
