@@ -89,6 +89,14 @@ list them too.
 - Three top mutants survive that no port shows (a case arm for a level that
   bank 10 never holds, a constant bit of an unused swizzle row, and the
   BUILDS counter's carry after 65,536 builds); the bars pass.
+- Three slice control mutants survive that no port shows. Two drop the
+  reset term of a register that follows a signal which is low from a
+  reset's first edge on (a bank's `read_q` follows `read_ce`, a filter's `valid` shifts in
+  `in_valid`), so a reset of its minimum length clears them anyway. The
+  third holds `row_level_q != 4` true in the tile builder's
+  `row_has_next`, whose other term `row_y_q[0]` is 0 at level 4, since
+  `row_y_q` is the row shifted right once a level. The bars pass (17 of
+  20).
 - The benches end a failing run with `$finish` after printing `BENCH FAIL`,
   so the simulator's exit status is 0 either way; every script of the
   project judges a run by its `BENCH PASS` line.
