@@ -1,22 +1,25 @@
-Release 1.1: the TAP's ring packet register loses its trst_n reset, so that
-a TAP reset leaves the packet of a request that the ring master may still
-take whole. Applied with patch -p1 to a copy of the release 1.0 sources.
+Release 1.1: the TAP's ring packet register loses its trst_n reset and is
+loaded on entering Update-DR, one tck edge before the ring request rises, so
+that a TAP reset never changes a packet that the ring master may take.
+Applied with patch -p1 to a copy of the release 1.0 sources.
 
 --- a/rtl/smp_tap.sv
 +++ b/rtl/smp_tap.sv
-@@ -65,6 +65,7 @@
+@@ -65,6 +65,8 @@
    logic        select_idcode;
    logic        select_ring;
    logic        select_bist;
 +  logic        send_packet;
++  logic        load_packet;
  
    // ---------------------------------------------------------------------------
    // Synchronizers
-@@ -194,19 +195,26 @@
+@@ -194,19 +196,29 @@
        ring_idle_captured <= ~ring_active;
    end
  
 +  assign send_packet = state == UPDATE_DR && select_ring && ring_idle_captured && dr[56];
++  assign load_packet = (state == EXIT1_DR || state == EXIT2_DR) && tms && select_ring && ring_idle_captured && dr[56];
 +
    always_ff @(posedge tck or negedge trst_n) begin
 -    if (!trst_n) begin
@@ -36,30 +39,32 @@ take whole. Applied with patch -p1 to a copy of the release 1.0 sources.
      end
    end
  
-+  // The packet has no reset. It is qualified by ring_req, and a trst_n pulse
-+  // must leave it whole for a request that the ring master has already seen.
++  // The packet has no reset, and it is loaded at the edge that enters
++  // Update-DR, one edge before ring_req rises. A trst_n pulse then never
++  // changes a packet that the ring master may take, not even one that races
++  // the edge raising the request.
 +  always_ff @(posedge tck) begin
-+    if (!ring_req && send_packet)
++    if (!ring_req && load_packet)
 +      ring_packet <= dr[53:0];
 +  end
 +
    always_ff @(posedge tck or negedge trst_n) begin
      if (!trst_n)
        response_q <= 56'd0;
-@@ -242,11 +250,11 @@
+@@ -242,11 +254,11 @@
        tdo <= 1'b0;
    end
  
 -  // The packet stays still while ring_req is raised, as the crossing to
 -  // ring_clk assumes. A trst_n pulse between two tck edges clears both, so
 -  // an edge at which ring_req has fallen is not judged.
-+  // The packet changes only at the edge that raises ring_req, so it stays
-+  // still while the request is up and after trst_n cuts the request, as the
-+  // crossing to ring_clk assumes.
++  // The packet changes only on entering Update-DR with no request up, so it
++  // stays still while ring_req is raised, at the edge that raises it, and
++  // after trst_n cuts it, as the crossing to ring_clk assumes.
    ap_ring_request_stable: assert property (
 -    @(posedge tck) disable iff (!trst_n) ring_req |=> !ring_req || $stable(ring_packet))
 -    else $error("TAP ring packet changed while ring_req was raised");
-+    @(posedge tck) !$stable(ring_packet) |-> $rose(ring_req))
-+    else $error("TAP ring packet changed other than with a new ring request");
++    @(posedge tck) !$stable(ring_packet) |-> state == UPDATE_DR && !ring_req)
++    else $error("TAP ring packet changed other than on entering Update-DR with no request up");
  
  endmodule

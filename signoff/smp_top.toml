@@ -164,23 +164,6 @@ from   = ["trst_n"]
 reason = "The TAP's state, instruction and data registers reset asynchronously from trst_n, as the test access port standard asks; tck is stopped or TMS held high around it."
 
 # ---------------------------------------------------------------------------
-# Committed hand-off views
-# ---------------------------------------------------------------------------
-# The views that chip integration reads first stand under views/; make
-# handoff builds them again from the final layout before this run.
-[[rebuilt]]
-committed = "views/smp_top.lef"
-built     = "build/handoff/smp_top.lef"
-
-[[rebuilt]]
-committed = "views/smp_top_*.lib"
-built     = "build/handoff/smp_top_*.lib"
-
-[[rebuilt]]
-committed = "views/smp_top_*.sdc"
-built     = "build/handoff/smp_top_*.sdc"
-
-# ---------------------------------------------------------------------------
 # Power: full-load window of the workload run
 # ---------------------------------------------------------------------------
 # Inside the workload's rebuild phase, which the bench marks as

@@ -10,6 +10,47 @@ def   = "build/smp_top_eco/9_final.def"
 gds   = "build/smp_top_eco/9_final.gds"
 
 # ---------------------------------------------------------------------------
+# What the ECO keeps of the release 1.0 top
+# ---------------------------------------------------------------------------
+# The start is the release 1.0 top's final DEF as make builds it. The ECO
+# moves the reset pins of the TAP's 54 packet flops onto the tie-high nets
+# that already hold their set pins, and gives the packet's input muxes a
+# select of their own, which loads the packet on entering Update-DR.
+[frozen]
+start  = "build/smp_top/9_final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+except = ["eco_tap_packet_exit", "eco_tap_packet_hold", "eco_tap_packet_load",
+          "FILLER_29_2686", "FILLER_29_2688", "FILLER_29_2690", "FILLER_29_2692", "FILLER_29_2693",
+          "FILLER_33_2684", "FILLER_33_2686", "FILLER_33_2687",
+          "FILLER_34_2694", "FILLER_34_2696", "FILLER_34_2698", "FILLER_34_2700"]
+reason = "Release 1.1 ECO. Three cells give the packet's input muxes their own select: eco_tap_packet_exit (OR4, Exit1-DR or Exit2-DR with tms high), eco_tap_packet_hold (OR4, the muxes' hold) and eco_tap_packet_load (inverter, its complement). Each stands in the run of fillers nearest the old select's OR4, whose fillers it replaces, and new fillers close the rest of each run. No other cell is added, removed, resized or moved, and the pins, outline and clock tree are those of release 1.0."
+
+# Every other change is in the wires: the four trst_n buffer nets that lose
+# the packet flops, the 14 tie-high nets that gain them, the old select and
+# its complement, the two terms kept from it, the new cells' nets and their
+# inputs (state bits 3, 2 and 0, tms inverted), the request's net moved back
+# to the old complement, and the neighbours that the router moved with them.
+[[goal]]
+figure = "cells_added"
+max    = 3
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 32
+
+# ---------------------------------------------------------------------------
 # Kit macros, simulated by the project's own models
 # ---------------------------------------------------------------------------
 [[macro]]
@@ -127,7 +168,7 @@ reason = "The ring master sees whether the spine is in reset through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.ring_packet", "u_ring_master.tap_request", "u_ring_master.tap_data", "u_ring_master.tap_err"]
-reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake."
+reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The packet has no reset and changes only at the tck edge that raises the request (RTL assertion ap_ring_request_stable), so a TAP reset leaves it whole for a request that the ring master may still take. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake, and test=trst_ring sweeps trst_n across every phase of one and checks that each access taken runs with the whole packet."
 
 [[crossing]]
 scheme = "qualified"
@@ -161,7 +202,7 @@ reason = "Each slice takes the three resets into its own two-flop synchronizers,
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "The TAP's state, instruction and data registers reset asynchronously from trst_n, as the test access port standard asks; tck is stopped or TMS held high around it."
+reason = "trst_n resets the TAP asynchronously, as the test access port standard asks: its state, instruction and data registers, the ring request, busy capture and response registers, the BIST request and tdo. The ring packet has no reset, so a request that the ring master takes after a TAP reset still carries the packet shifted in. Nothing outside the TAP reads trst_n, and the TAP's own side of each handshake leaves the other domain's synchronizers to settle; the bench runs test=trst_ring, test=resets_min and test=bist assert trst_n in every phase of a ring access and of a BIST start."
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views
