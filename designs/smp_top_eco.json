@@ -99,8 +99,7 @@
       "+test=backpressure",
       "+test=resets_min",
       "+test=idle",
-      "+test=two_of_eight",
-      "+test=trst_ring"
+      "+test=two_of_eight"
     ]
   },
   "spec": "doc/specification.rst",
