@@ -156,9 +156,9 @@ C10   Top ``scan_en`` slew 1.29 ns on a tree kept from   medium    the tree's bu
       repair along the 1 mm spine
 C11   Slice output ``bist_fail[12]`` driven from 210 um  medium    the slice's repairs buffer every wire over 100 um      run 008 top ``electrical``
       away: 0.416 ns at the top against 0.32 ns
-C12   A ``trst_n`` pulse between two ``tck`` edges       low       none: the RTL is frozen; the TAP's reset is for test   open, listed in the README
-      clears the ring packet while ``ring_req`` is                 time, and a ring access must not be running then
-      raised, so the ring master may take mixed bits
+C12   A ``trst_n`` pulse between two ``tck`` edges       low       none in release 1.0, where ``trst_n`` was not to be    release 1.1 ECO, section 7
+      clears the ring packet while ``ring_req`` is                 asserted during a ring access; fixed in release 1.1
+      raised, so the ring master may take mixed bits               (section 7)
 C13   The top's netlist runs start the slices' RTL from  high      the two handshake assertions are held off for the      run 009 top ``gatesim``
       random states, and the slice RTL's ring                      first 100 ns of a run
       handshake assertions fired at 2 and 9 ns, before
@@ -172,4 +172,49 @@ C15   The top bench's reset tasks released a reset by a  medium    each reset ta
       time step, so a ring access started at once saw
       the reset still low; the project's simulator
       failed ``reset_ring`` and ``resets_min``
+====  =================================================  ========  =====================================================  ===================================
+
+7. Release 1.1: TAP reset in a ring access
+==========================================
+
+Release 1.1 fixes C12 by a late change on the release 1.0 top, so that
+``trst_n`` may be asserted at any time. The plan (the ring packet without a
+reset) was reviewed before the patch against the requirements, the
+specification's sections on the ring master, the TAP and the resets, and the
+interface's reset tables. The review worked ``trst_n`` through each phase of
+a TAP ring access (request raised, in the ring master's synchronizer, taken,
+acknowledge raised, acknowledge back in ``tck``, response latched), with
+``ring_rst_n`` in either order, during a BIST start, and before a new access
+that follows at once. It found the faults below. In every other case the
+plan held.
+
+====  =================================================  ========  =====================================================  ===================================
+ID    Failing case                                       Severity  Fix                                                    Covered by
+====  =================================================  ========  =====================================================  ===================================
+E1    ``trst_n`` that races the ``tck`` edge leaving     medium    the packet is loaded at the edge that enters           ``ap_ring_request_stable`` in every
+      Update-DR: the data and state registers clear                Update-DR, one edge before ``ring_req`` rises, so it   run; ``top:test=resets_min``;
+      within the packet's setup time while                         never changes at or after that edge; a functional      run 010 ``equiv``, ``rtl``,
+      ``ring_req`` rises and is cleared tens of ps                 ECO of three cells                                     ``frozen``
+      later; a synchronizer that takes the runt gives
+      a packet of new, cleared and old bits
+E2    A late acknowledge of a cut-off access, seen in    medium    none needed: the response register loads only while    ``top:test=resets_min`` (first
+      ``tck`` after the reset, could load the response             the TAP's own request is up, as in release 1.0; the    capture after each ``trst_n``
+      register with the cut-off response                           specification now says so                              reads bits 55:0 as 0)
+E3    The netlist without the packet reset no longer     medium    the change is a patch in ``eco/`` applied to a copy    run 010 ``equiv``, ``rtl``
+      matches the release 1.0 RTL                                  of the sources, and the ECO has its own sign-off
+                                                                   configuration, checked against the patched RTL
+E4    What a ``RING_ACCESS`` Capture-DR reads after      low       interface section "Resets alone": bits 55:0 read 0     ``top:test=resets_min`` (bits 55:0;
+      ``trst_n`` was not stated                                    until a TAP access completes, busy reads 1 while a     busy 1 is not reached, since the
+                                                                   cut-off access runs                                    cut-off access ends first)
+E5    ``trst_n`` with ``ring_rst_n``: a taken access     low       interface section "Resets alone": it ends as for       ``top:test=resets_min`` (all four
+      does not complete, and a request raised while                ``ring_rst_n`` alone; a request raised in the ring     resets together),
+      the ring master is in reset had no stated                    master's reset is answered with ``err`` = 1            ``top:test=reset_ring`` (a TAP
+      outcome                                                                                                             access across ``ring_rst_n``)
+E6    A BIST start cut off by ``trst_n`` had no stated   low       interface section "Resets alone": it may or may not    ``top:test=bist`` (``trst_n`` in
+      outcome                                                      start a run, and a run goes on                         a run); no run cuts a start
+                                                                                                                          itself
+E7    Nothing asked for ``trst_n`` at power-up or said   low       interface section "Resets alone" and integration       ``tap`` (``trst_n`` with ``tck``
+      how it is released                                           notes section 5: asserted at power-up, released with   stopped and TMS high)
+                                                                   ``tms`` at 1 or half a ``tck`` period before the
+                                                                   first edge that counts
 ====  =================================================  ========  =====================================================  ===================================

@@ -188,7 +188,11 @@ At power-up the chip holds ``rst_n``, ``fsw_rst_n`` and ``ring_rst_n`` low
 while ``clk`` and ``ring_clk`` run, for at least the minimum length of each,
 and ``trst_n`` low for at least its own, with ``test_mode`` and ``scan_en``
 low. ``tck`` need not run while ``trst_n`` is low. The resets may then be
-released in any order, since each domain starts on its own. ``rst_n`` is
+released in any order, since each domain starts on its own. ``trst_n`` is
+released with ``tms`` at 1, or at least half a ``tck`` period before the
+first rising ``tck`` edge at which ``tms`` counts. From release 1.1 on,
+``trst_n`` may be asserted at any time, in a TAP ring access too: an access
+that the ring master takes always carries the packet that was shifted in. ``rst_n`` is
 also ``ARESETn`` of the AXI4 read port, so the fabric's read side must be
 reset with it. A reset of one domain alone may be applied at any time, in
 mid-traffic.

@@ -42,7 +42,9 @@ Reset           Clock              Clears                                      M
 ``fsw_rst_n``   ``clk``            frame-store bus stages only                 4 ``clk`` cycles
 ``ring_rst_n``  ``ring_clk``       ring master and ring stops                  4 ``ring_clk``
                                                                                cycles
-``trst_n``      none (async)       TAP state, instruction and data registers   10 ns
+``trst_n``      none (async)       TAP state, instruction and data registers,  10 ns
+                                   ring request and response (not the ring
+                                   packet)
 ==============  =================  ==========================================  ================
 
 While a domain is in reset, every valid and ready that it drives is 0, and no
@@ -303,7 +305,8 @@ Instruction  Code    DR     Meaning
 IDCODE       0001    32     32'h0534_D001; the instruction after reset
 RING_ACCESS  0010    57     Update-DR sends bits 55:0 as a request packet on the
                             internal ring when bit 56 was shifted in as 1 and
-                            the same scan's Capture-DR read busy as 0;
+                            the same scan's Capture-DR read busy as 0 (the
+                            packet is taken at the edge that enters Update-DR);
                             Capture-DR loads bit 56 busy and bits 55:0 the last
                             response packet
 BIST_ACCESS  0011    8      Update-DR with bit 0 = 1 starts a BIST run;
@@ -378,13 +381,26 @@ Reset            Effect, with the others running
                  reached ``clk`` may still take effect; registers keep their
                  contents.
 ``trst_n``       The TAP goes to Test-Logic-Reset at once, with IDCODE selected,
-                 ``tck`` running or not. An access already taken by the ring
-                 master completes and its response is discarded. A BIST run goes
-                 on. ``trst_n`` must not be asserted while a TAP ring request
-                 is raised and not yet taken: it clears the packet at once, and
-                 the ring master, which samples it on ``ring_clk``, may take a
-                 mix of old and cleared bits.
+                 ``tck`` running or not, and may be asserted at any time. An
+                 access already taken by the ring master completes with the
+                 packet that was shifted in, and its response is discarded. A
+                 request that was up when ``trst_n`` came may still be taken,
+                 within three ``ring_clk`` cycles, and then also runs whole. A
+                 BIST start cut off by ``trst_n`` may or may not start a run,
+                 and a run goes on.
 ===============  ================================================================
+
+After ``trst_n``, a ``RING_ACCESS`` Capture-DR reads bits 55:0 as 0 until a
+TAP access completes, and reads busy as 1 while the ring master runs an
+access that ``trst_n`` cut off. When ``ring_rst_n`` is asserted as well, a
+TAP access taken by the ring master ends as for ``ring_rst_n`` alone, without
+a response, and a write that reached ``clk`` may still take effect. A TAP
+request raised while the ring master is in reset is answered with ``err`` = 1
+after that reset ends.
+
+``trst_n`` is asserted at power-up. It is released with ``tms`` at 1, or at
+least half a ``tck`` period before the first rising ``tck`` edge at which
+``tms`` counts.
 
 After each reset, the first transfer on a port of its domain is accepted at
 the fourth rising edge of that domain's clock after the release: for

@@ -743,9 +743,14 @@ other bits. ``BIST_FAIL`` is 0 after a core reset.
 6.5 TAP
 -------
 
-Every register of the TAP but its synchronizers, including its side of both
-handshakes, is reset asynchronously by ``trst_n``, so that ``trst_n`` with ``tck`` stopped reaches
-Test-Logic-Reset with ``IDCODE`` selected. ``tdo`` is a register clocked on the
+Every register of the TAP but its synchronizers and the ring packet,
+including its side of both handshakes, is reset asynchronously by
+``trst_n``, so that ``trst_n`` with ``tck`` stopped reaches
+Test-Logic-Reset with ``IDCODE`` selected. The ring packet has no reset. It
+is loaded at the ``tck`` edge that enters Update-DR of a scan that will send,
+one edge before ``ring_req`` rises, and holds until the next such scan. So a
+TAP reset never changes a packet that the ring master may still take, even
+one that races the edge raising the request. ``tdo`` is a register clocked on the
 falling edge of ``tck``. Update-IR and Update-DR act at the rising edge that
 leaves the update state. The TAP is not on a scan chain.
 
@@ -822,15 +827,20 @@ Reset alone       Effect at the top
                   without a response. A TAP access in progress is answered with
                   ``err`` = 1 after the reset. A spine access that had reached
                   ``clk`` may still take effect.
-``trst_n``        The TAP clears. An access already taken by the ring master
-                  completes and its response is discarded. A BIST run goes on.
+``trst_n``        The TAP clears, but for the ring packet. An access already
+                  taken by the ring master completes with the packet shifted
+                  in, and its response is discarded. A BIST run goes on.
 ``fsw_rst_n``     The bus entry and exit stages clear (with the slices' stages).
 ================  ===============================================================
 
 After a TAP reset the TAP sends no packet while the ring master shows an
 access in progress. The ring master can still take a request that was up when
 the TAP reset came, but only within three ``ring_clk`` cycles, so its busy
-flag reaches the TAP before the first Capture-DR that can follow the reset.
+flag reaches the TAP before the first Capture-DR that can follow the reset,
+which is at least 12 ``tck`` edges later. The access then runs with the
+packet that was shifted in. The TAP's response register takes a response
+only while its own request is up, so a cut-off access's late acknowledge
+loads nothing.
 
 6.8 Clock gating and scan
 -------------------------
@@ -1929,16 +1939,24 @@ Run               Stimulus and checks                                           
                   cycles and interleaving. Then slice 0 stops taking
                   results while its own build and one in every other slice
                   run, and every build must end
-``resets_min``    random traffic, then every reset at its minimum length (16     S3, A1
-                  ``clk``, 4 ``clk``, 4 ``ring_clk``, 10 ns) alone and all four
-                  together from a random point, each with its first transfer
+``resets_min``    random traffic, then every reset at its minimum length (16     S3, A1,
+                  ``clk``, 4 ``clk``, 4 ``ring_clk``, 10 ns) alone and all four  C12, E1,
+                  together from a random point, each with its first transfer     E2, E4
                   checked, and the three synchronized resets with
                   ``test_mode`` high, where the ports go quiet at once. Then
                   ``ring_rst_n`` at each of the first 40 ``ring_clk`` cycles
-                  after the update of a TAP ring access, ``trst_n`` at each
-                  of 9 ``tck`` cycles, and ``ring_rst_n`` twice more with
-                  slice accesses. Every access must end with an answer that
-                  repeats its request, and the next one succeed
+                  after the update of a TAP ring access, ``trst_n`` across a
+                  TAP write of 0 to one slice's ``CONTROL`` (every other at
+                  1) with the update 9.5, 6.2 and 2.8 ns after a
+                  ``ring_clk`` edge, at each ns of the first 40 ns and then
+                  once a ``tck`` cycle to 530 ns (159 points), and
+                  ``ring_rst_n`` twice more with slice accesses. A request
+                  up at a ``ring_clk`` rising edge, 1 ns clear of it, must
+                  run and one up at none must not. Every ``CONTROL`` is read
+                  back on the outside ring, and the first TAP capture after
+                  the reset, 600 ns on, reads busy 0 and bits 55:0 as 0.
+                  Every access must end with an answer that repeats its
+                  request, and the next one succeed
 ``idle``          tiles in every slot, then 2,000 cycles with the clock
                   running, no request, and the bus and ring quiet, between
                   the printed figures ``idle_from_ns`` and ``idle_to_ns``
@@ -1968,9 +1986,9 @@ To keep ``resets_min`` within the sign-off time, ``clk`` stands still while
 ``ring_rst_n`` is swept, and the accesses go to a stop with no slice, which
 the ring master answers with an error without reaching ``clk``. The crossing
 between ``tck`` and ``ring_clk`` is the same. For the ``trst_n`` sweep
-``clk`` runs at 8 ns, because a TAP reset in the first ``ring_clk`` cycles of
-an access lets the ring master take the packet register's reset value, a
-read of slice 0, which needs ``clk`` to end. The ``tap`` run keeps ``clk``
+``clk`` runs at 16 ns, and only from each swept update until the outside
+reads and restoring writes end, because an access that the ring master takes
+after a TAP reset runs to its slice, which needs ``clk`` to end. The ``tap`` run keeps ``clk``
 still until its ring access, also to save time. The sweep with
 ``rst_n`` across the slice's own crossing is in the slice bench. With
 ``test_mode`` high the clock gates are open, so the bench checks only the
