@@ -21,7 +21,8 @@ The files that integration receives are listed in section 11.
 
 The block is a rectangle with its origin at the lower left corner, and its
 sides are named below as it stands in R0. The outline, pins and bumps of
-sections 1 to 3 are those of the layout of release 1.0 (run 009). The main items of the
+sections 1 to 3 are those of the layout of release 1.0 (run 009), which the
+ECO of release 1.1 keeps (run 010). The main items of the
 outline are listed below.
 
 =====================  ======================================================
@@ -130,7 +131,8 @@ configuration's bump file and follow the power grid stage.
 
 Every figure below is taken at the typical corner (0.70 V) from the
 release sign-off runs (run 009), with each slice at the power of its own
-run. The drop inside the block is shared between the levels as in the
+run. The release 1.1 top's whole run (run 010) gave the same power and
+drop. The drop inside the block is shared between the levels as in the
 specification, section 11.2, and ``doc/power.rst`` gives the rest.
 
 ==================================================  ====================
@@ -456,7 +458,8 @@ are written again.
 
 The views that integration reads first, the top's LEF, its three timing
 models and its three mode constraint files, are also committed under
-``views/``. ``make views`` builds the hand-off and copies them there. The
+``views/``. From release 1.1 on they are written from the top after its
+ECO (``build/smp_top_eco``). ``make views`` builds the hand-off and copies them there. The
 top's sign-off run holds each committed file equal to the one that
 ``make handoff`` has just built (Liberty figures within 1% or 0.5 ps), so
 the committed views always belong to the layout that the run judged.

@@ -14,6 +14,14 @@ settles (section 11.6), and the static drop of each level. Every figure
 names the run and the commit of the layout it was taken on. The layouts are
 those of release 1.0, run 009 on commit ``2b84a33``.
 
+Release 1.1 changes only the TAP, by an ECO on the release 1.0 top (run
+010). On its top, sign-off's power and drop are those of release 1.0
+(539.2 mW with the slices, 1.25% VDD and 1.41% VSS). The standard-cell
+figures of section 1 read 238.4 mW at full load, 7.72% idle and 28.92% for
+two of eight with the release 1.1 bench, whose patch changes the random data
+that the simulator draws, and 231.2 mW, 7.96% and 31.37%, as below, with the
+release 1.0 bench on the same netlist (run 010).
+
 1. Standard-cell power
 ======================
 

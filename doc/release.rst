@@ -1,10 +1,171 @@
 .. ===========================================================================
-.. release.rst  Release notes of snowdrift-smp 1.0
+.. release.rst  Release notes of snowdrift-smp
 .. ===========================================================================
 
-==========================
-snowdrift-smp release 1.0
-==========================
+=============================
+snowdrift-smp release notes
+=============================
+
+Release 1.1 fixes one fault of release 1.0 by a late change (ECO) on the
+release 1.0 top. The notes of release 1.0 follow those of 1.1 and are
+unchanged, but for the fault that 1.1 fixes.
+
+1. Release 1.1
+==============
+
+Release 1.1 is not tagged yet. Its ECO'd top passed its whole sign-off
+with ``--record`` (run 010), and the project's own checks pass on it. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+with an empty build folder, is still to be made; the release commit and the
+tag ``release-1.1`` follow from it. Until then every figure below comes
+from run 010, on the layouts that ``d457344`` builds, and the slice's from
+run 009.
+
+1.1 What changed and why
+------------------------
+
+In release 1.0 a ``trst_n`` pulse between two ``tck`` edges cleared the
+TAP's ring packet while its request was up. The ring master, which takes
+the packet on ``ring_clk`` a few cycles after it sees the request, could
+then take the cleared packet (a read of slice 0) or a mix of old and
+cleared bits. Release 1.0 documented it as a usage rule (review finding
+C12). Since a tester or a board cannot be held to that rule, release 1.1
+changes the TAP:
+
+- The ring packet has no reset, so ``trst_n`` leaves it whole.
+- The packet is loaded at the ``tck`` edge that enters Update-DR, one edge
+  before the request rises. A ``trst_n`` that races the edge raising the
+  request then finds the packet already stable (review finding E1).
+
+``trst_n`` may now be asserted at any time. An access that the ring master
+takes runs with the packet that was shifted in, and its response is
+discarded. The interface's reset tables, the TAP's RING_ACCESS entry, the
+specification's TAP and reset sections and the integration notes say so,
+and the interface now also states what the TAP reads after ``trst_n``, how
+``trst_n`` combines with ``ring_rst_n`` and how it is released (findings
+E4 to E7). The review of the change is section 7 of the review document.
+Nothing else changed: the slice, the other top logic, the constraints and
+every port and pin are those of release 1.0.
+
+1.2 The ECO
+-----------
+
+``rtl/``, ``tb/`` and the layout scripts stay as release 1.0 has them, so
+make still builds the release 1.0 databases. The change is a patch in
+``eco/`` for the RTL and one for the bench, which make applies to a copy of
+the sources (``build/smp_top_eco/src``), and a scripted stage on the routed
+release 1.0 top (``flow/top_eco_tap.tcl``). The stage finds its objects by
+query: it moves the reset pins of the 54 packet flops onto the tie-high
+nets of their set pins, and gives the packet's input muxes a select of
+their own from three new cells (two OR4s and an inverter) in filler runs
+beside the TAP. It then routes the touched nets again, fills and extracts.
+The ECO has its own sign-off configuration, ``signoff/smp_top_eco.toml``,
+with the locked limits of the top, a ``[frozen]`` table and its own goals.
+Its ``frozen`` check gave:
+
+==================  ======  ===================================================
+Figure              Value   Detail
+==================  ======  ===================================================
+cells_added         3       ``eco_tap_packet_exit``, ``eco_tap_packet_hold``,
+                            ``eco_tap_packet_load``
+cells_removed       0       10 fillers replaced, 2 added (listed under except)
+cells_resized       0
+cells_moved         0
+nets_rerouted       32      30 touched by the stage, 2 moved by the router
+==================  ======  ===================================================
+
+Ports, pins, pin order, outline, placement and clock tree are those of
+release 1.0. The run record of run 010 names the rerouted nets and shows
+them before and after.
+
+1.3 What was run
+----------------
+
+The top bench's ``resets_min`` run now sweeps ``trst_n`` across a TAP ring
+access (159 points). It fails on the release 1.0 RTL (47 writes that had to
+run did not) and passes on release 1.1. The ECO's whole sign-off with
+``--record`` (run 010) ran every check of the top against the patched
+RTL: equivalence with its synthesis, the RTL comparison, the netlist
+simulations of all twelve bench runs, crossings, timing in every mode and
+corner, drop, DRC and LVS. The slice was not changed and was not signed
+off again; its run 009 stands. The own checks (flat timing, scan shift and
+four-state reset on the ECO netlist, targets, power figures, GDS cases) ran
+on the ECO'd top. The project's simulator ran the
+twelve top runs on the patched RTL by hand, outside make.
+
+1.4 Figures
+-----------
+
+The figures below come from run 010 and its own checks, with the slice's
+from run 009; the release 1.0 column repeats run 009.
+
+==========================================  ==========================  ====================  ====================
+Figure                                      Limit                       Release 1.0           Release 1.1
+==========================================  ==========================  ====================  ====================
+Sign-off, slice                             SIGNOFF PASS                PASS, 29 checks       unchanged slice
+Sign-off, top                               SIGNOFF PASS                PASS, 31 checks       PASS, 31 checks
+Cells added, removed, resized, moved        3, 0, 0, 0 at most          none                  3, 0, 0, 0
+Nets rerouted by the ECO                    32 at most                  none                  32
+Top setup and hold slack                    0 ps; 5 ps hold at FF       +29.1 ps, +10.1 ps    +29.1 ps, +10.3 ps
+Flat timing, every endpoint                 0 ps; 5 ps hold at FF       +7.60 ps, +10.32 ps   +9.51 ps, +8.69 ps
+Static drop of the top, VDD and VSS         1.9%                        1.25%, 1.41%          1.25%, 1.41%
+Power of the top with its slices            for the record              539.2 mW              539.2 mW
+Standard-cell power, full load              for the record              231.2 mW              238.4 mW
+Idle and two-of-eight power                 15% and 40% of full load    7.96%, 31.37%         7.72%, 28.92%
+Lines and branches covered, top             90%                         100%, 100%            100%, 100%
+Mutants caught, top                         26 of 30, 14 of 20          28, 19                28, 19
+Steady and refill rate, bus latency         1000, 800, exactly 10       1000, 920, 10         1000, 920, 10
+SLVT share, channels, clock slew (top)      28%, 12 um, 80 ps           3.6%, 10.854 um,      3.6%, 10.854 um,
+                                                                        65.6 ps               65.6 ps
+==========================================  ==========================  ====================  ====================
+
+The standard-cell power and the partial loads moved because the bench
+patch changes the random data that the simulator draws; with the release
+1.0 bench on the ECO'd netlist they are those of release 1.0 (run 010).
+
+1.5 Open items
+--------------
+
+No sign-off item is open. The release run is not made yet (section 1).
+The weaknesses below stay listed.
+
+- The top bench's runs take 67 s in all, over the 40 s that sign-off
+  suggests: ``axi_errors`` needs 65,560 cycles for the counter carries, and
+  ``resets_min`` 22 s for the ``trst_n`` sweep.
+- Three edits of the changed TAP logic survive the bench, because no port
+  shows them: the packet's load without its ``!ring_req`` term (a scan
+  that sends has read busy 0, so the request is low), without ``dr[56]``
+  (a scan that sends nothing loads a packet that nobody takes before the
+  next sending scan loads its own) and without the busy capture (the ring
+  master already holds the packet of the access it runs). The other three
+  edits tried, the packet's reset put back, the load moved to Update-DR and
+  the load without ``tms``, fail ``resets_min`` on the assertion
+  ``ap_ring_request_stable``.
+- The bench cannot see busy read as 1 at the first capture after
+  ``trst_n``: the cut-off access has always ended before the TAP can
+  capture again.
+- The three top mutants and three slice control mutants that release 1.0
+  lists survive as before.
+- The benches end a failing run with ``$finish``, so the simulator's exit
+  status is 0 either way; every script of the project judges the
+  ``BENCH PASS`` line.
+- DRC ran on the windows that sign-off draws (71 of 351 in the slice, 642
+  of 3,210 at the top).
+- The banks' typical-only Liberty makes every bank path and power figure
+  an estimate.
+
+1.6 Rebuilding
+--------------
+
+``make signoff`` builds the release 1.0 slice and top from RTL to GDS as
+before, then the ECO (``make eco_sources eco_synth eco_layout eco_gds``),
+and signs off the slice and the ECO'd top. The release 1.0 top's final
+database, ``build/smp_top/9_final.odb``, is the ECO's start, so every build
+makes it; ``signoff/smp_top.toml`` still describes it. ``make handoff`` and
+``views/`` come from the ECO'd top.
+
+2. Release 1.0
+==============
 
 Release 1.0 is commit ``2b84a33`` of ``main``, tagged ``release-1.0``. It
 holds the sampler top ``smp_top`` with its eight ``smp_slice`` blocks, from
@@ -13,8 +174,8 @@ integration reads. Both levels are signed off: from a clean
 checkout of the release commit, the whole sign-off of each level passed
 under the release bars (run 009), and so did the project's own checks.
 
-1. Contents
-===========
+2.1 Contents
+------------
 
 The release commit holds the sources that build both levels and the
 committed views of the top. They are listed below. These notes and the run
@@ -45,8 +206,8 @@ Item                     Content
                          and drop, and review findings
 =======================  ===================================================
 
-2. Views
-========
+2.2 Views
+---------
 
 ``make handoff`` writes the hand-off of both levels into
 ``build/handoff/``: the merged GDS, the final database, DEF and netlist,
@@ -58,8 +219,8 @@ top's sign-off run holds them equal to the ones just built. In the
 release run the manifest gave commit ``2b84a33`` with a clean tree. The
 integration notes describe every file.
 
-3. Figures
-==========
+2.3 Figures
+-----------
 
 Every figure below comes from run 009, the release runs on commit
 ``2b84a33``, whose record gives the reports' lines.
@@ -99,8 +260,8 @@ Mutants caught, top                         26 of 30, 14 of 20          28, 19
 The top's routed cells include 8,286 hold buffers. The slices count at the
 power of the slice's own run (66.3 mW each, banks included).
 
-4. Known limits
-===============
+2.4 Known limits
+----------------
 
 The limits below hold for every figure of this release.
 
@@ -119,14 +280,15 @@ The limits below hold for every figure of this release.
   checked in the release runs.
 - A ``trst_n`` pulse between two ``tck`` edges clears the TAP's ring
   packet while its request is still raised, so the ring master could take
-  mixed bits. The interface says that ``trst_n`` must not be asserted
-  during a ring access (review finding C12); the RTL is not changed.
+  mixed bits. The interface of release 1.0 says that ``trst_n`` must not
+  be asserted during a ring access (review finding C12). Release 1.1
+  fixes it.
 - The top's Liberty views leave out path exceptions that name a
   ``-through`` or ``-to`` point (the reset bounds and the bounds on the
   crossings between clocks). The committed constraints hold them.
 
-5. Open items
-=============
+2.5 Open items
+--------------
 
 No sign-off item is open. The weaknesses below stay listed, each with its
 reason.
@@ -149,8 +311,8 @@ reason.
   ``BENCH FAIL``, so the simulator's exit status is 0 either way. Every
   script of the project judges a run by its ``BENCH PASS`` line.
 
-6. Rebuilding
-=============
+2.6 Rebuilding
+--------------
 
 From a clean checkout of the release commit, with the tools named in the
 README installed, ``make signoff`` builds both levels from RTL to GDS, runs

@@ -1,5 +1,5 @@
 # ===========================================================================
-# top_eco_tap.tcl  Release 1.1 metal-only ECO of the TAP ring packet
+# top_eco_tap.tcl  Release 1.1 ECO of the TAP ring packet
 # ===========================================================================
 
 source [file join [file dirname [info script]] top_settings_route.tcl]
@@ -436,7 +436,7 @@ detailed_route -output_drc $reports/9_eco_drc.rpt -droute_end_iter $route_end_it
 # ---------------------------------------------------------------------------
 # Fill
 # ---------------------------------------------------------------------------
-# Fillers close what the new gate leaves of its site.
+# Fillers close what the new cells leave of their runs.
 filler_placement $fill_masters
 global_connect
 
@@ -453,7 +453,7 @@ drt::check_drc -output_file $reports/9_eco_check_drc.rpt
 incr faults [route_violations $reports/9_eco_check_drc.rpt]
 
 # Every other cell is where it was, with its master. Added cells are the new
-# gate and the fillers that close the rest of its site.
+# cells and the fillers that close the rest of their runs.
 set added {}
 set changed 0
 foreach inst [$block getInsts] {

@@ -42,3 +42,25 @@ smp_top,setup_slack_ns,0.02912
 smp_top,synth_cells,12172
 smp_top,timed_endpoints,58703
 smp_top,wire_length_um,710779
+smp_top_eco,bench_bus_latency_cycles,10
+smp_top_eco,bench_busy_from_ns,1059
+smp_top_eco,bench_busy_to_ns,4059
+smp_top_eco,bench_full_load_from_ns,3538
+smp_top_eco,bench_full_load_to_ns,6876
+smp_top_eco,bench_idle_from_ns,2402
+smp_top_eco,bench_idle_to_ns,4402
+smp_top_eco,bench_refill_rate_milli,920
+smp_top_eco,bench_steady_rate_milli,1000
+smp_top_eco,cell_area_um2,4662.92
+smp_top_eco,core_area_um2,312680
+smp_top_eco,die_area_um2,318553
+smp_top_eco,excepted_endpoints,3070
+smp_top_eco,exceptions,53
+smp_top_eco,hold_slack_ns,0.010289
+smp_top_eco,max_delays_ns,11
+smp_top_eco,period_ns,1
+smp_top_eco,power_mw,539.225
+smp_top_eco,setup_slack_ns,0.029106
+smp_top_eco,synth_cells,12144
+smp_top_eco,timed_endpoints,58541
+smp_top_eco,wire_length_um,710774

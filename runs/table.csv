@@ -26,3 +26,4 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 008b,smp_top,signoff,0.0420,0.0,0.0070,-,0,4589.9,29828,008-closing-signoff.rst
 009a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,009-release.rst
 009b,smp_top,release,0.0291,0.0,0.0101,-,0,4662.7,30737,009-release.rst
+010,smp_top_eco,signoff,0.0291,0.0,0.0103,-,0,4662.9,30740,010-eco.rst

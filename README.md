@@ -12,10 +12,11 @@ corner (0.63 V, 100 C).
 
 ![Routed slice: two rows of eight banks, logic and wiring between](doc/images/smp_slice_final.png)
 
-The picture shows the routed slice of release 1.0 (run 009, 120.0 x 260.3
-um) from its GDS, drawn by `flow/gds_picture.py` (`make pictures`). The
-routed top of the same run (1064.8 x 299.2 um, eight slices over the spine)
-is in `doc/images/smp_top_final.png`, the placements in
+The picture shows the routed slice (run 009, 120.0 x 260.3 um, the same in
+releases 1.0 and 1.1) from its GDS, drawn by `flow/gds_picture.py` (`make
+pictures`). The routed top after the ECO of release 1.1 (run 010, 1064.8 x
+299.2 um, eight slices over the spine) is in `doc/images/smp_top_final.png`,
+the ECO's rerouted nets before and after in `doc/images/smp_top_eco_tap.png`, the placements in
 `doc/images/smp_*_place.png`, and the static IR maps of both rails in
 `doc/images/smp_*_ir_vdd.png` and `_ir_vss.png`. Power and drop are
 summarized in `doc/power.rst`, the notes for chip integration are
@@ -24,26 +25,41 @@ summarized in `doc/power.rst`, the notes for chip integration are
 ## Status
 
 **Release 1.0 is commit `2b84a33` (tag `release-1.0`), and both levels are
-signed off.** From a clean clone of that commit with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--release` built both levels from RTL to GDS,
-ran the whole sign-off of the slice and then of the top under the release
-bars, and ran the project's own checks (run 009, see
-`runs/009-release.rst`):
+signed off (run 009, `runs/009-release.rst`). Release 1.1 is on `main` and
+not tagged yet: its top passed its whole sign-off, and its release run from
+a clean checkout is still to be made.**
 
-- smp_slice: **SIGNOFF PASS** (29 checks, release bars).
-- smp_top: **SIGNOFF PASS** (31 checks, release bars, the slice by its
-  views and its own run's verdict; the committed views in `views/` equal
-  the ones the run built).
-- The project's own checks all pass, and each case built to fail one
-  fails it. They are the targets, scan shift of every chain and
-  four-state resets at both levels, flat timing of every endpoint, the
-  power figures and the banks' power rule, and the GDS cases.
+Release 1.1 fixes one fault of release 1.0 by a late change (ECO) on the
+routed release 1.0 top. The TAP's ring packet no longer resets with
+`trst_n` and is loaded one `tck` edge before its request rises, so `trst_n`
+may be asserted at any time, also during a TAP ring access (review finding
+C12 and section 7 of `doc/design_review.rst`). The ECO (run 010,
+`runs/010-eco.rst`) added 3 cells in filler runs beside the TAP, removed,
+resized and moved none, and rerouted 32 nets; ports, pins, outline,
+placement and clock tree are those of release 1.0.
+
+- smp_top after the ECO (`signoff/smp_top_eco.toml`): **SIGNOFF PASS**, 31
+  checks, in a whole run with `--record` on the layouts of commit `d457344`
+  (run 010), with the `[frozen]` comparison against the release 1.0 top
+  and the committed views equal to the ones the run built.
+- smp_slice is unchanged; its release 1.0 run (run 009) stands.
+- The project's own checks all pass on the ECO'd top (run 010), and each
+  case built to fail one fails it.
+- Not made yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout, which gives the release commit and the tag `release-1.1`.
+
+`rtl/`, `tb/` and the layout scripts are still those of release 1.0. The RTL
+and bench change is a patch in `eco/` that make applies to a copy, so
+`make` still builds the release 1.0 databases, which are the ECO's start
+(`make top_final SLICE_DB=build/smp_slice/9_final.odb`, signed off by
+`signoff/smp_top.toml`). The release notes of both releases are
+`doc/release.rst`.
 
 **RTL freeze:** the RTL was frozen at commit `6c5af76`; since then it
-changed only where a report asked for it, each change named in its commit
-(the reset synchronizer's bypass built from kit cells, and handshake
-assertions that synthesis ignores). Every figure below comes from run 009
-on commit `2b84a33` unless a row names another run.
+changed only where a report asked for it, each change named in its commit,
+and for release 1.1 only through the patch in `eco/`. The figures below
+come from run 009 for the slice and from run 010 for the ECO'd top, as each
+row names.
 
 The banks have the kit's typical-only Liberty, so every path through a bank
 is an estimate, and so is their power, which sign-off takes from that
@@ -52,40 +68,45 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 009, sign-off bench |
-| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 009, sign-off bench |
+| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 009 slice, 010 top, sign-off bench |
+| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 009 slice, 010 top, sign-off bench |
 | Sample latency without refill writes | 22 cycles or less | 14 | 009, slice bench |
-| Frame-store bus latency | exactly 10 | 10 | 009, top bench |
+| Frame-store bus latency | exactly 10 | 10 | 010, top bench |
 | Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 009, slice sign-off |
-| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | +29.1 ps, +10.1 ps | 009, top sign-off |
-| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +7.60 ps (SS), hold +10.32 ps (FF) | 009, `make flat_timing` |
+| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | +29.1 ps, +10.3 ps | 010, top sign-off |
+| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +9.51 ps (SS), hold +8.69 ps (FF) | 010, `make flat_timing` |
 | Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 009 |
-| Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 009 |
+| Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 010 |
+| ECO: cells added, removed, resized, moved; nets rerouted | 3, 0, 0, 0; 32 (the ECO's goals) | 3, 0, 0, 0; 32 | 010, `frozen` |
 | Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed and routed without taps and fill | 009 |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 12,172 synthesized, 30,737 placed and routed without taps and fill (8,286 of them hold buffers) | 009 |
-| SLVT share of cells | 28% or less | 5.2% slice, 3.6% top | 009, `make targets_slice targets_top` |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 12,172 synthesized (the release 1.0 netlist that the ECO keeps; 12,144 for the patched RTL), 30,740 placed and routed without taps and fill (8,286 of them hold buffers, 3 of them the ECO's) | 010 |
+| SLVT share of cells | 28% or less | 5.2% slice, 3.6% top | 010, `make targets_slice targets_top` |
 | Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 009, `make targets_slice` |
-| Channels between slices | 12 um, no cells | 10.854 um, none | 009, `make targets_top` |
-| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 65.6 ps top (SS) | 009, `make targets_slice targets_top` |
-| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 009 |
-| Full-load power | for the record | slice 66.3 mW; top 539.2 mW with the slices (9.1 mW its own cells); standard cells of the flat design 231.2 mW | 009 |
-| Idle and two-of-eight power | 15% and 40% of full load | 7.96% and 31.37% of 231.2 mW | 009, `make power_figures` |
-| Line and branch coverage | 90% | slice 100%, 99.6%; top 100%, 100% (items excluded with reasons) | 009 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top 28 and 19 (3 survivors that no port shows) | 009 |
+| Channels between slices | 12 um, no cells | 10.854 um, none | 010, `make targets_top` |
+| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 65.6 ps top (SS) | 010, `make targets_slice targets_top` |
+| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS (009); top 1.25% VDD, 1.41% VSS (010) | 009, 010 |
+| Full-load power | for the record | slice 66.3 mW; top 539.2 mW with the slices (9.1 mW its own cells); standard cells of the flat design 238.4 mW (231.2 mW with the release 1.0 bench, whose random data differ) | 009 slice, 010 top |
+| Idle and two-of-eight power | 15% and 40% of full load | 7.72% and 28.92% of 238.4 mW | 010, `make power_figures` |
+| Line and branch coverage | 90% | slice 100%, 99.6% (009); top 100%, 100% (010; items excluded with reasons) | 009, 010 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17 (009); top 28 and 19 (010; 3 survivors that no port shows) | 009, 010 |
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` is gone. The points below
-are known limits and weaknesses, each with its reason; the release notes
-list them too.
+No sign-off item is open, and there is no `signoff/pending`. The points
+below are known limits and weaknesses, each with its reason; the release
+notes list them too.
 
-- A `trst_n` pulse between two `tck` edges clears the TAP's ring packet
-  while its request is still raised, so the ring master could take mixed
-  bits; the interface says that `trst_n` must not be asserted then
-  (review finding C12, found by a probe of the top bench). The RTL is
-  frozen, so it is not fixed.
-- The top bench's runs take 44 s in all, over the 40 s that sign-off
-  suggests; the counter-carry checks need 65,560 cycles.
+- The release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout, both levels) is not made yet, so 1.1 has no release commit
+  or tag.
+- The top bench's runs take 67 s in all, over the 40 s that sign-off
+  suggests: `axi_errors` needs 65,560 cycles for the counter carries, and
+  `resets_min` 22 s for the `trst_n` sweep of release 1.1.
+- Three edits of the TAP logic that release 1.1 changed survive the bench,
+  because no port shows them: the packet's load without its `!ring_req`
+  term, without `dr[56]`, or without the busy capture (run 010 gives the
+  reasons). The bench cannot see busy read as 1 at the first capture after
+  `trst_n`, since the cut-off access has always ended by then.
 - Three top mutants survive that no port shows (a case arm for a level that
   bank 10 never holds, a constant bit of an unused swizzle row, and the
   BUILDS counter's carry after 65,536 builds); the bars pass.
@@ -112,8 +133,8 @@ list them too.
 The repository holds the RTL (`rtl/`), the reference model and the Murphi
 models of the slot-order protocol (`model/`), the testbenches (`tb/`),
 constraints by mode (`sdc/`), the layout scripts of each stage (`flow/`),
-the project's own checks (`tests/`), the sign-off configuration
-(`signoff/`), the committed hand-off views of the top (`views/`), the
+the project's own checks (`tests/`), the release 1.1 patches of the RTL
+and bench (`eco/`), the sign-off configuration (`signoff/`), the committed hand-off views of the top (`views/`), the
 documents (`doc/`) and the run records (`runs/`). The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, and the review findings with their coverage are in
@@ -129,14 +150,15 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | Result |
 |---|---|
-| `make test` | the CI checks: benches, mutants and coverage of both levels; both levels through placement with the stage checks, equivalence of the placed slice, the early sign-off and the floorplan targets with their failing cases; both levels to GDS; scan shift and four-state reset simulations of the final netlists; the target checks with their failing cases |
-| `make signoff` | both levels to GDS, the hand-off views, the whole sign-off of the slice and then the top, and the project's own checks (targets, netlist simulations, flat timing, power figures, GDS cases); `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make final`, `make top_final SLICE_DB=build/smp_slice/9_final.odb` | each level through its final database, DEF and netlist; `slice_gds` and `top_gds` merge the GDS |
+| `make test` | the CI checks: benches, mutants and coverage of the slice and of the release 1.1 top; both levels through placement with the stage checks, equivalence of the placed slice, the early sign-off and the floorplan targets with their failing cases; both levels to GDS and the ECO; scan shift and four-state reset simulations of the final netlists; the target checks with their failing cases |
+| `make signoff` | both release 1.0 levels to GDS, the ECO of the top, the hand-off views, the whole sign-off of the slice and then of the ECO'd top (`signoff/smp_top_eco.toml`), and the project's own checks (targets, netlist simulations, flat timing, power figures, GDS cases); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make final`, `make top_final SLICE_DB=build/smp_slice/9_final.odb` | each release 1.0 level through its final database, DEF and netlist; `slice_gds` and `top_gds` merge the GDS |
+| `make eco_sources`, `eco_synth`, `eco_layout`, `eco_gds` (with `SLICE_DB=build/smp_slice/9_final.odb`) | the patched RTL and bench in `build/smp_top_eco/src`, their synthesis (the reference of the ECO's equivalence check), the ECO on the release 1.0 top's final database and its GDS; `eco_picture` draws the rerouted nets before and after |
 | `make flat_timing`, `make power_figures` | flat timing and the idle and two-of-eight power figures, on the whole sign-off runs' netlists and parasitics |
 | `make model` | the Murphi models (outside CI; needs the rumur package) |
 | `make pictures`, `make ir_pictures` | the layout pictures and the IR maps of both rails in `doc/images/` |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` (GDS, databases, LEF, Liberty and SPEF at SS, TT and FF, netlists, the SDC of each mode, and a manifest); see `doc/integration.rst` |
-| `make views` | the hand-off, and the top's LEF, Liberty and SDC copied into `views/`, which the top's sign-off holds equal to the ones just built |
+| `make views` | the hand-off, and the ECO'd top's LEF, Liberty and SDC copied into `views/`, which the top's sign-off holds equal to the ones just built |
 
 Each stage writes a database and rebuilds only when the content of its
 inputs changes. Synthesis and layout run at eight threads, at which they
