@@ -1,6 +1,8 @@
 # ---------------------------------------------------------------------------
 # smp_top.toml  Sign-off configuration of the sampler top level
 # ---------------------------------------------------------------------------
+# The release 1.0 top, the start of the release 1.1 ECO. The ECO'd top, with
+# the committed views, is signed off by smp_top_eco.toml.
 include = ["signoff/smp_top.limits.toml", "signoff/smp_top.ports.toml", "signoff/smp_top.bumps.toml"]
 design  = "designs/smp_top.json"
 
