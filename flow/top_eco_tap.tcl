@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] top_settings_route.tcl]
 source [file join [file dirname [info script]] route_common.tcl]
+source $::env(ECO_HOOKS)
 
 set start $::env(ECO_START)
 read_routed_stage $start
@@ -444,7 +445,7 @@ global_connect
 # Checks
 # ---------------------------------------------------------------------------
 set faults [check_supplies]
-set open_wires [check_wiring]
+set open_wires [wiring_faults]
 if {$open_wires > 0} {
   puts "Error: $open_wires wiring faults"
   incr faults

@@ -58,7 +58,7 @@ ECO_START := $(TOP)/9_final.odb
 eco_layout: $(ECO)/9_final.odb
 
 $(eval $(call layout_stage,smp_top,$(ECO),$(TOP_SDC),eco_tap,9_final,flow/top_eco_tap.tcl,\
-  $(ECO_START) flow/top_eco_tap.tcl flow/route_common.tcl flow/top_settings_route.tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES),9_eco_change.rpt))
+  $(ECO_START) flow/top_eco_tap.tcl flow/route_common.tcl flow/top_settings_route.tcl $(TOP_TCL) $(TOP_SDC) $(SLICE_VIEW_FILES) $(ECO_HOOKS),9_eco_change.rpt))
 
 $(ECO)/9_final.odb: export ECO_START := $(ECO_START)
 
