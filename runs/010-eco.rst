@@ -156,6 +156,10 @@ ECO's figures to ``runs/signoff.csv``::
   PASS  goals        9 of 9 items passed
   SIGNOFF PASS smp_top_eco: 31 passed; not applicable: antenna, faults, record
 
+After the run, the ECO stage's comments changed and its wiring check moved
+behind a hook of its own (``b787587``); the stage rebuilt to the same DEF
+and netlist (SHA-256 ``ae06b597...`` and ``c8a05371...``).
+
 The netlist simulations ran all twelve bench runs on the ECO netlist,
 ``resets_min`` with its ``trst_n`` sweep included. The slice is unchanged;
 ``levels`` read its verdict from run 009. The figures before and after the
