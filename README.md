@@ -16,7 +16,8 @@ The picture shows the routed slice (run 009, 120.0 x 260.3 um, the same in
 releases 1.0 and 1.1) from its GDS, drawn by `flow/gds_picture.py` (`make
 pictures`). The routed top after the ECO of release 1.1 (run 010, 1064.8 x
 299.2 um, eight slices over the spine) is in `doc/images/smp_top_final.png`,
-the ECO's rerouted nets before and after in `doc/images/smp_top_eco_tap.png`, the placements in
+the ECO's rerouted nets before and after in
+`doc/images/smp_top_eco_tap.png`, the placements in
 `doc/images/smp_*_place.png`, and the static IR maps of both rails in
 `doc/images/smp_*_ir_vdd.png` and `_ir_vss.png`. Power and drop are
 summarized in `doc/power.rst`, the notes for chip integration are
