@@ -244,6 +244,16 @@ that the simulator draws, while the printed bench figures stay the same.
 With the release 1.0 RTL and bench on the same ECO netlist and parasitics,
 the figures were 231.2 mW, 7.96% and 31.37%, as in run 009.
 
+Continuous integration
+======================
+
+A clean clone of ``f5929ff`` passed ``.ci/run`` in 26 min 56 s with an
+empty home folder. It built the release 1.0 top and the ECO to the same
+DEFs as this run's (SHA-256 ``9d14ded7...`` and ``ae06b597...``), and ran
+the benches, mutants and coverage of the ECO's configuration. An earlier
+clean clone of ``973a558`` passed in 31 min 52 s while other runs shared
+the machine.
+
 Not run
 =======
 
