@@ -149,7 +149,9 @@ Flat timing, hold                  +10.32 ps (FF)              +5 ps margin
 =================================  ==========================  =====================
 
 Flat timing's worst setup path enters at ``res_ready[5]`` and ends in
-slice 5's result buffer; its worst hold is inside the slices at FF::
+slice 5's result buffer; its worst hold is at the top output
+``axi_arid[2]`` at FF (first written here as inside the slices; run 011
+read the path)::
 
   func   SS   setup   7.60   hold  36.17   PASS
   func   FF   setup 174.48   hold  10.32   PASS

@@ -231,10 +231,10 @@ Flat timing, setup                 +9.51 ps (SS)               0
 Flat timing, hold                  +8.69 ps (FF)               +5 ps margin
 =================================  ==========================  =====================
 
-Each case built to fail a check failed it. Flat timing's worst hold is now
-at the output ``axi_arid[2]`` (+8.69 ps); in run 009 the worst hold was
-+10.32 ps, inside the slices, so that output lost at least 1.6 ps. The cause
-was not traced; the ECO's frozen check shows no cell moved on that path.
+Each case built to fail a check failed it. Flat timing's worst hold is at
+the output ``axi_arid[2]`` (+8.69 ps), the same path as in run 009
+(+10.32 ps). The cause was not traced in this run; run 011 traced it to
+the clock pin that the output's budget is referenced to, not to the path.
 The worst setup path still enters at ``res_ready[5]``, now +9.51 ps.
 
 The standard-cell power at full load reads 238.4 mW against 231.2 mW in run

@@ -27,3 +27,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 009a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,009-release.rst
 009b,smp_top,release,0.0291,0.0,0.0101,-,0,4662.7,30737,009-release.rst
 010,smp_top_eco,signoff,0.0291,0.0,0.0103,-,0,4662.9,30740,010-eco.rst
+011a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,011-release.rst
+011b,smp_top_eco,release,0.0291,0.0,0.0103,-,0,4662.9,30740,011-release.rst
