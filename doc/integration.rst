@@ -131,7 +131,8 @@ configuration's bump file and follow the power grid stage.
 
 Every figure below is taken at the typical corner (0.70 V) from the
 release sign-off runs (run 009), with each slice at the power of its own
-run. The release 1.1 top's whole run (run 010) gave the same power and
+run. The release 1.1 top's whole run (run 010) and its release run (run
+011) gave the same power and
 drop. The drop inside the block is shared between the levels as in the
 specification, section 11.2, and ``doc/power.rst`` gives the rest.
 

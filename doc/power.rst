@@ -15,7 +15,8 @@ names the run and the commit of the layout it was taken on. The layouts are
 those of release 1.0, run 009 on commit ``2b84a33``.
 
 Release 1.1 changes only the TAP, by an ECO on the release 1.0 top (run
-010). On its top, sign-off's power and drop are those of release 1.0
+010, and its release run 011 with the same figures). On its top,
+sign-off's power and drop are those of release 1.0
 (539.2 mW with the slices, 1.25% VDD and 1.41% VSS). The standard-cell
 figures of section 1 read 238.4 mW at full load, 7.72% idle and 28.92% for
 two of eight with the release 1.1 bench, whose patch changes the random data

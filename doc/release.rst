@@ -13,13 +13,15 @@ unchanged, but for the fault that 1.1 fixes.
 1. Release 1.1
 ==============
 
-Release 1.1 is not tagged yet. Its ECO'd top passed its whole sign-off
-with ``--record`` (run 010), and the project's own checks pass on it. The
-release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-with an empty build folder, is still to be made; the release commit and the
-tag ``release-1.1`` follow from it. Until then every figure below comes
-from run 010, on the layouts that ``d457344`` builds, and the slice's from
-run 009.
+Release 1.1 is commit ``d57b20a`` of ``main``, tagged ``release-1.1``.
+From a clean checkout of the release commit with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt the release 1.0 slice and
+top and the ECO'd top, and the whole sign-off of the slice and of the
+ECO'd top passed under the release bars, as did the project's own checks
+(run 011). These notes and the run record of run 011 were added in the
+commits that follow the release commit, and change nothing that the build
+or sign-off reads. The figures below come from run 011 unless a row names
+another run.
 
 1.1 What changed and why
 ------------------------
@@ -83,27 +85,31 @@ them before and after.
 
 The top bench's ``resets_min`` run now sweeps ``trst_n`` across a TAP ring
 access (159 points). It fails on the release 1.0 RTL (47 writes that had to
-run did not) and passes on release 1.1. The ECO's whole sign-off with
-``--record`` (run 010) ran every check of the top against the patched
-RTL: equivalence with its synthesis, the RTL comparison, the netlist
-simulations of all twelve bench runs, crossings, timing in every mode and
-corner, drop, DRC and LVS. The slice was not changed and was not signed
-off again; its run 009 stands. The own checks (flat timing, scan shift and
-four-state reset on the ECO netlist, targets, power figures, GDS cases) ran
-on the ECO'd top. The project's simulator ran the
-twelve top runs on the patched RTL by hand, outside make.
+run did not) and passes on release 1.1 (run 010). The ECO's whole sign-off
+with ``--record`` (run 010) and then the release run (run 011) ran every
+check of the top against the patched RTL: equivalence with its synthesis,
+the RTL comparison, the netlist simulations of all twelve bench runs,
+crossings, timing in every mode and corner, drop, DRC, LVS, the
+``[frozen]`` comparison with the release 1.0 top and the ECO's goals. The
+slice was not changed; the release run built it again to the same layout
+and signed it off again under the release bars. The own checks (flat
+timing, scan shift and four-state reset on the ECO netlist, targets, power
+figures, GDS cases) ran in both runs. The release 1.0 top was built in
+the release run as the ECO's start, but not signed off again; its run 009
+stands. The project's simulator ran the twelve top runs on the patched RTL
+for run 010, outside make, and not again for run 011.
 
 1.4 Figures
 -----------
 
-The figures below come from run 010 and its own checks, with the slice's
-from run 009; the release 1.0 column repeats run 009.
+The release 1.1 column comes from run 011, the release run, whose figures
+equal those of run 010; the release 1.0 column repeats run 009.
 
 ==========================================  ==========================  ====================  ====================
 Figure                                      Limit                       Release 1.0           Release 1.1
 ==========================================  ==========================  ====================  ====================
-Sign-off, slice                             SIGNOFF PASS                PASS, 29 checks       unchanged slice
-Sign-off, top                               SIGNOFF PASS                PASS, 31 checks       PASS, 31 checks
+Sign-off, slice                             SIGNOFF PASS                PASS, 29 checks       PASS, 29 checks
+Sign-off, top                               SIGNOFF PASS                PASS, 31 checks       PASS, 32 checks
 Cells added, removed, resized, moved        3, 0, 0, 0 at most          none                  3, 0, 0, 0
 Nets rerouted by the ECO                    32 at most                  none                  32
 Top setup and hold slack                    0 ps; 5 ps hold at FF       +29.1 ps, +10.1 ps    +29.1 ps, +10.3 ps
@@ -122,12 +128,16 @@ SLVT share, channels, clock slew (top)      28%, 12 um, 80 ps           3.6%, 10
 The standard-cell power and the partial loads moved because the bench
 patch changes the random data that the simulator draws; with the release
 1.0 bench on the ECO'd netlist they are those of release 1.0 (run 010).
+The top's release run has one check more than release 1.0's: ``frozen``,
+the comparison with the release 1.0 top. The flat timing figures moved by
+about 2 ps with no path changed: the clock pin that the ports' budgets are
+referenced to, the one nearest the mean arrival, is another flop in each
+release (run 011 gives both).
 
 1.5 Open items
 --------------
 
-No sign-off item is open. The release run is not made yet (section 1).
-The weaknesses below stay listed.
+No sign-off item is open. The weaknesses below stay listed.
 
 - The top bench's runs take 67 s in all, over the 40 s that sign-off
   suggests: ``axi_errors`` needs 65,560 cycles for the counter carries, and
@@ -153,6 +163,9 @@ The weaknesses below stay listed.
   of 3,210 at the top).
 - The banks' typical-only Liberty makes every bank path and power figure
   an estimate.
+- Why the mean clock arrival, and with it the ports' reference pin in
+  flat timing, moved between the release 1.0 and 1.1 timings was not
+  traced (run 011).
 
 1.6 Rebuilding
 --------------

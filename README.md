@@ -25,10 +25,9 @@ summarized in `doc/power.rst`, the notes for chip integration are
 
 ## Status
 
-**Release 1.0 is commit `2b84a33` (tag `release-1.0`), and both levels are
-signed off (run 009, `runs/009-release.rst`). Release 1.1 is on `main` and
-not tagged yet: its top passed its whole sign-off, and its release run from
-a clean checkout is still to be made.**
+**Release 1.1 is commit `d57b20a` (tag `release-1.1`), and both levels are
+signed off under the release bars (run 011, `runs/011-release.rst`).
+Release 1.0 is commit `2b84a33` (tag `release-1.0`, run 009).**
 
 Release 1.1 fixes one fault of release 1.0 by a late change (ECO) on the
 routed release 1.0 top. The TAP's ring packet no longer resets with
@@ -39,15 +38,18 @@ C12 and section 7 of `doc/design_review.rst`). The ECO (run 010,
 resized and moved none, and rerouted 32 nets; ports, pins, outline,
 placement and clock tree are those of release 1.0.
 
-- smp_top after the ECO (`signoff/smp_top_eco.toml`): **SIGNOFF PASS**, 31
-  checks, in a whole run with `--record` on the layouts of commit `d457344`
-  (run 010), with the `[frozen]` comparison against the release 1.0 top
-  and the committed views equal to the ones the run built.
-- smp_slice is unchanged; its release 1.0 run (run 009) stands.
-- The project's own checks all pass on the ECO'd top (run 010), and each
-  case built to fail one fails it.
-- Not made yet: `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, which gives the release commit and the tag `release-1.1`.
+A clean clone of `d57b20a` with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` (run 011, 3 h 53 min). It rebuilt the slice, the
+release 1.0 top and the ECO'd top to the DEFs of runs 009 and 010, and gave:
+
+- smp_slice (`signoff/smp_slice.toml`): **SIGNOFF PASS**, 29 checks, the
+  slice of release 1.0 unchanged.
+- smp_top after the ECO (`signoff/smp_top_eco.toml`): **SIGNOFF PASS**, 32
+  checks, with the `[frozen]` comparison against the release 1.0 top
+  (cells added, removed, resized, moved 3, 0, 0, 0; nets rerouted 32) and
+  the committed views equal to the ones the run built.
+- The project's own checks all pass, and each case built to fail one fails
+  it.
 
 `rtl/`, `tb/` and the layout scripts are still those of release 1.0. The RTL
 and bench change is a patch in `eco/` that make applies to a copy, so
@@ -59,8 +61,8 @@ and bench change is a patch in `eco/` that make applies to a copy, so
 **RTL freeze:** the RTL was frozen at commit `6c5af76`; since then it
 changed only where a report asked for it, each change named in its commit,
 and for release 1.1 only through the patch in `eco/`. The figures below
-come from run 009 for the slice and from run 010 for the ECO'd top, as each
-row names.
+come from the release run of release 1.1 (run 011, commit `d57b20a`); the
+rows that only a bench or an earlier run gives name it.
 
 The banks have the kit's typical-only Liberty, so every path through a bank
 is an estimate, and so is their power, which sign-off takes from that
@@ -69,27 +71,27 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 009 slice, 010 top, sign-off bench |
-| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 009 slice, 010 top, sign-off bench |
-| Sample latency without refill writes | 22 cycles or less | 14 | 009, slice bench |
-| Frame-store bus latency | exactly 10 | 10 | 010, top bench |
-| Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 009, slice sign-off |
-| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | +29.1 ps, +10.3 ps | 010, top sign-off |
-| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +9.51 ps (SS), hold +8.69 ps (FF) | 010, `make flat_timing` |
-| Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 009 |
-| Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 010 |
-| ECO: cells added, removed, resized, moved; nets rerouted | 3, 0, 0, 0; 32 (the ECO's goals) | 3, 0, 0, 0; 32 | 010, `frozen` |
-| Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed and routed without taps and fill | 009 |
-| Top's own cells | estimate 14,000, ceiling 28,000 | 12,172 synthesized (the release 1.0 netlist that the ECO keeps; 12,144 for the patched RTL), 30,740 placed and routed without taps and fill (8,286 of them hold buffers, 3 of them the ECO's) | 010 |
-| SLVT share of cells | 28% or less | 5.2% slice, 3.6% top | 010, `make targets_slice targets_top` |
-| Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 009, `make targets_slice` |
-| Channels between slices | 12 um, no cells | 10.854 um, none | 010, `make targets_top` |
-| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 65.6 ps top (SS) | 010, `make targets_slice targets_top` |
-| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS (009); top 1.25% VDD, 1.41% VSS (010) | 009, 010 |
-| Full-load power | for the record | slice 66.3 mW; top 539.2 mW with the slices (9.1 mW its own cells); standard cells of the flat design 238.4 mW (231.2 mW with the release 1.0 bench, whose random data differ) | 009 slice, 010 top |
-| Idle and two-of-eight power | 15% and 40% of full load | 7.72% and 28.92% of 238.4 mW | 010, `make power_figures` |
-| Line and branch coverage | 90% | slice 100%, 99.6% (009); top 100%, 100% (010; items excluded with reasons) | 009, 010 |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17 (009); top 28 and 19 (010; 3 survivors that no port shows) | 009, 010 |
+| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 011, sign-off bench |
+| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 011, sign-off bench |
+| Sample latency without refill writes | 22 cycles or less | 14 | 011, slice sign-off bench |
+| Frame-store bus latency | exactly 10 | 10 | 011, top sign-off bench |
+| Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 011, slice sign-off |
+| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold margin 5 ps at FF | +29.1 ps, +10.3 ps | 011, top sign-off |
+| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +9.51 ps (SS), hold +8.69 ps (FF) | 011, `make flat_timing` |
+| Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 011 |
+| Top outline (frozen) | 318,560 um2 | 1064.826 x 299.160 um = 318,553 um2 | 011 |
+| ECO: cells added, removed, resized, moved; nets rerouted | 3, 0, 0, 0; 32 (the ECO's goals) | 3, 0, 0, 0; 32 | 011, `frozen` and goals |
+| Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed and routed without taps and fill | 011 |
+| Top's own cells | estimate 14,000, ceiling 28,000 | 12,172 synthesized (the release 1.0 netlist that the ECO keeps; 12,144 for the patched RTL), 30,740 placed and routed without taps and fill (8,286 of them hold buffers, 3 of them the ECO's) | 011 |
+| SLVT share of cells | 28% or less | 5.2% slice, 3.6% top | 011, `make targets_slice targets_top` |
+| Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 011, `make targets_slice` |
+| Channels between slices | 12 um, no cells | 10.854 um, none | 011, `make targets_top` |
+| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 65.6 ps top (SS) | 011, `make targets_slice targets_top` |
+| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 011 |
+| Full-load power | for the record | slice 66.3 mW; top 539.2 mW with the slices (9.1 mW its own cells); standard cells of the flat design 238.4 mW (231.2 mW with the release 1.0 bench, whose random data differ, run 010) | 011 |
+| Idle and two-of-eight power | 15% and 40% of full load | 7.72% and 28.92% of 238.4 mW | 011, `make power_figures` |
+| Line and branch coverage | 90% | slice 100%, 99.6%; top 100%, 100% (items excluded with reasons) | 011 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top 28 and 19 (3 survivors at each level that no port shows) | 011 |
 
 ## Open items
 
@@ -97,12 +99,10 @@ No sign-off item is open, and there is no `signoff/pending`. The points
 below are known limits and weaknesses, each with its reason; the release
 notes list them too.
 
-- The release run of 1.1 (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout, both levels) is not made yet, so 1.1 has no release commit
-  or tag.
-- The top bench's runs take 67 s in all, over the 40 s that sign-off
-  suggests: `axi_errors` needs 65,560 cycles for the counter carries, and
-  `resets_min` 22 s for the `trst_n` sweep of release 1.1.
+- The top bench's runs take 67 s in all (68 s in sign-off's bench, run
+  011), over the 40 s that sign-off suggests: `axi_errors` needs 65,560
+  cycles for the counter carries, and `resets_min` 22 s for the `trst_n`
+  sweep of release 1.1.
 - Three edits of the TAP logic that release 1.1 changed survive the bench,
   because no port shows them: the packet's load without its `!ring_req`
   term, without `dr[56]`, or without the busy capture (run 010 gives the
@@ -128,6 +128,10 @@ notes list them too.
 - DRC at sign-off runs the deck on the windows that sign-off draws (71 of
   351 in the slice, 642 of 3,210 at the top); the other windows were not
   checked in these runs.
+- Flat timing's port paths are budgeted against the clock pin nearest the
+  mean arrival, and that pin differs between the release 1.0 and 1.1
+  timings, which moved the worst flat setup and hold by about 2 ps with no
+  path changed (run 011); why the mean moved was not traced.
 
 ## Layout
 
