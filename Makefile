@@ -13,9 +13,6 @@ THREADS ?= 4
 FLOW_THREADS := 8
 BUILD   := build
 SLICE   := $(BUILD)/smp_slice
-# The release 1.1 top: an ECO on the release 1.0 top, from patched sources
-ECO     := $(BUILD)/smp_top_eco
-ECO_SRC := $(ECO)/src
 
 # ---------------------------------------------------------------------------
 # Sources
@@ -138,8 +135,8 @@ function: function_slice function_top
 function_slice:
 	signoff run signoff/smp_slice.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/smp_slice.function -j $(THREADS)
 
-function_top: $(ECO_SRC)/.patched
-	signoff run signoff/smp_top_eco.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/smp_top_eco.function -j $(THREADS)
+function_top:
+	signoff run signoff/smp_top.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/smp_top.function -j $(THREADS)
 
 # ---------------------------------------------------------------------------
 # Continuous integration
@@ -156,11 +153,11 @@ CI_FUNCTION_OUT := $(BUILD)/signoff
 test: test_function test_layout
 	$(MAKE) targets_slice targets_top targets_cases SLICE_DB=$(SLICE)/9_final.odb \
 	  SLICE_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_slice.function/report.json \
-	  TOP_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_top_eco.function/report.json
+	  TOP_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_top.function/report.json
 
-test_function: $(ECO_SRC)/.patched function coverage_slice coverage_top
+test_function: function coverage_slice coverage_top
 
-test_layout: $(ECO_SRC)/.patched
+test_layout:
 	$(MAKE) -j1 place equivalence early top_place top_early check_floorplan check_floorplan_cases top_check_floorplan
 	$(MAKE) -j1 layout_all
 	$(MAKE) -j1 scan_shift_slice scan_shift_top scan_shift_cases four_state_slice four_state_top four_state_cases \

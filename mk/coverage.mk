@@ -9,5 +9,5 @@ coverage: coverage_slice coverage_top
 coverage_slice:
 	signoff run signoff/smp_slice.toml --only coverage --out $(BUILD)/coverage/slice -j $(THREADS)
 
-coverage_top: $(ECO_SRC)/.patched
-	signoff run signoff/smp_top_eco.toml --only coverage --out $(BUILD)/coverage/top -j $(THREADS)
+coverage_top:
+	signoff run signoff/smp_top.toml --only coverage --out $(BUILD)/coverage/top -j $(THREADS)

@@ -25,7 +25,7 @@ FLAT_SDC_bist  ?= sdc/smp_top_bist.sdc
 # extracted parasitics and propagated clocks. The placed stage serves before
 # the levels are routed, with estimated wires and ideal clocks. CORNER in a
 # parasitics path stands for the corner of the run.
-FLAT_TOP_OUT   ?= $(BUILD)/signoff/smp_top_eco
+FLAT_TOP_OUT   ?= $(BUILD)/signoff/smp_top
 FLAT_SLICE_OUT ?= $(BUILD)/signoff/smp_slice
 FLAT_ESTIMATES ?= $(BUILD)/flat/estimated
 

@@ -3,7 +3,7 @@
 # ===========================================================================
 
 GATESIM_SLICE_NETLIST ?= $(BUILD)/smp_slice/9_final.v
-GATESIM_TOP_NETLIST   ?= $(BUILD)/smp_top_eco/9_final.v
+GATESIM_TOP_NETLIST   ?= $(BUILD)/smp_top/9_final.v
 GATESIM_SLICE_CHAINS  ?= $(BUILD)/smp_slice/4_scan_chains.tsv
 GATESIM_TOP_CHAINS    ?= $(BUILD)/smp_top/6_cts_scan_chains.tsv
 SCAN_SHIFT_DIR        ?= $(BUILD)/scan_shift

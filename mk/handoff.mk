@@ -19,12 +19,11 @@ HANDOFF_CORNER_fast    := FF
 # ---------------------------------------------------------------------------
 # Sources of each level
 # ---------------------------------------------------------------------------
-# The netlist and DEF are taken from beside each database. The top is the
-# release 1.1 top, after its ECO.
+# The netlist and DEF are taken from beside each database.
 HANDOFF_DB_smp_slice  ?= $(SLICE)/9_final.odb
-HANDOFF_DB_smp_top    ?= $(BUILD)/smp_top_eco/9_final.odb
+HANDOFF_DB_smp_top    ?= $(BUILD)/smp_top/9_final.odb
 HANDOFF_GDS_smp_slice ?= $(SLICE)/9_final.gds
-HANDOFF_GDS_smp_top   ?= $(BUILD)/smp_top_eco/9_final.gds
+HANDOFF_GDS_smp_top   ?= $(BUILD)/smp_top/9_final.gds
 
 # The slice's abstract stage writes its three corners together and names
 # the LEF and the slow view as its targets.

@@ -14,9 +14,9 @@ POWER_TOP_SPEF        ?=
 POWER_SLICE_SPEF      ?=
 endif
 POWER_SIGNOFF         ?= $(or $(BUILD),build)/signoff
-POWER_TOP_NETLIST     ?= $(POWER_SIGNOFF)/smp_top_eco/layout/final.v
+POWER_TOP_NETLIST     ?= $(POWER_SIGNOFF)/smp_top/layout/final.v
 POWER_SLICE_NETLIST   ?= $(POWER_SIGNOFF)/smp_slice/layout/final.v
-POWER_TOP_SPEF        ?= $(POWER_SIGNOFF)/smp_top_eco/parasitics/TT.spef
+POWER_TOP_SPEF        ?= $(POWER_SIGNOFF)/smp_top/parasitics/TT.spef
 POWER_SLICE_SPEF      ?= $(POWER_SIGNOFF)/smp_slice/parasitics/TT.spef
 POWER_TOP_REGISTERS   ?= $(or $(BUILD),build)/smp_top/1_synth.registers.tsv
 POWER_SLICE_REGISTERS ?= $(or $(BUILD),build)/smp_slice/1_synth.registers.tsv
@@ -32,7 +32,7 @@ POWER_CORNER          ?= TT
 # loads run between two figures that their runs print. The limits are shares
 # of full load.
 POWER_WINDOWS             := workload idle two_of_eight
-POWER_TOP_CONFIG          ?= signoff/smp_top_eco.toml
+POWER_TOP_CONFIG          ?= signoff/smp_top.toml
 POWER_SLICE_CONFIG        ?= signoff/smp_slice.toml
 POWER_PHASE               := full_load_from_ns full_load_to_ns
 POWER_WINDOW_workload      = --config $(POWER_TOP_CONFIG) --phase $(POWER_PHASE)
@@ -45,8 +45,8 @@ POWER_CASE_FILE           := tests/cases/power_idle_full_load.tsv
 POWER_WINDOW_CASE         := tests/cases/power_window_outside.toml
 POWER_BANK_CASE           := tests/cases/power_bank_full_duty.toml
 
-POWER_SOURCES := designs/smp_top_eco.json tests/power/activity_window.sv \
-  $(ECO_SRC)/.patched $(wildcard tb/models/*.sv model/*.sv)
+POWER_SOURCES := designs/smp_top.json tests/power/activity_window.sv \
+  $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv model/*.sv)
 POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(POWER_TOP_REGISTERS) $(POWER_SLICE_REGISTERS)
 
 .PHONY: power_figures power_case power_banks
@@ -59,12 +59,12 @@ POWER_NETLISTS := $(POWER_TOP_NETLIST) $(POWER_SLICE_NETLIST) $(POWER_TOP_REGIST
 $(POWER_DIR)/files.f: $(POWER_SOURCES)
 	@mkdir -p $(@D)
 	@{ ls tb/models/*.sv; \
-	   python3 -c 'import json; d = json.load(open("designs/smp_top_eco.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+	   python3 -c 'import json; d = json.load(open("designs/smp_top.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
 	   echo tests/power/activity_window.sv; } > $@
 
 $(POWER_DIR)/obj/activity: $(POWER_DIR)/files.f
 	@echo "simulation: building the top bench with activity tracing"
-	$(ACTIVITY_BUILD) --timescale 1ns/1ps -I$(ECO_SRC)/tb -Imodel -I$(ECO_SRC)/rtl -f $< --Mdir $(POWER_DIR)/obj -o activity \
+	$(ACTIVITY_BUILD) --timescale 1ns/1ps -Itb -Imodel -Irtl -f $< --Mdir $(POWER_DIR)/obj -o activity \
 	  > $(POWER_DIR)/build.log 2>&1 || { tail -n 30 $(POWER_DIR)/build.log; exit 1; }
 
 # A first run gives the window, a second traces it and stops at its end.
@@ -121,7 +121,7 @@ $(POWER_SLICE_DIR)/files.f: $(POWER_SLICE_SOURCES)
 
 $(POWER_SLICE_DIR)/obj/activity: $(POWER_SLICE_DIR)/files.f
 	@echo "simulation: building the slice bench with activity tracing"
-	$(ACTIVITY_BUILD) --timescale 1ns/1ps -DACTIVITY_SCOPE=smp_slice_tb.dut -I$(ECO_SRC)/tb -Imodel -I$(ECO_SRC)/rtl -f $< \
+	$(ACTIVITY_BUILD) --timescale 1ns/1ps -DACTIVITY_SCOPE=smp_slice_tb.dut -Itb -Imodel -Irtl -f $< \
 	  --Mdir $(POWER_SLICE_DIR)/obj -o activity > $(POWER_SLICE_DIR)/build.log 2>&1 || { tail -n 30 $(POWER_SLICE_DIR)/build.log; exit 1; }
 
 $(POWER_SLICE_DIR)/workload.rtl.saif: $(POWER_SLICE_DIR)/obj/activity $(POWER_SLICE_CONFIG) tests/power/window.py

@@ -7,13 +7,11 @@ SIGNOFF_DIR ?= $(BUILD)/signoff
 .PHONY: signoff layout_all own_checks bump_sources
 
 # The slice is built and signed off first; the top is placed on the routed
-# slice's views, and the release 1.1 top is the ECO on its final database.
+# slice's views.
 layout_all:
 	$(MAKE) final slice_gds
 	$(MAKE) top_final top_gds SLICE_DB=$(SLICE)/9_final.odb
 	$(MAKE) bump_sources SLICE_DB=$(SLICE)/9_final.odb
-	$(MAKE) eco_sources
-	$(MAKE) eco_synth eco_layout eco_gds SLICE_DB=$(SLICE)/9_final.odb
 
 # The top's supply feed points follow its power grid; the committed file is
 # written again, so a change shows in the checkout.
@@ -36,7 +34,7 @@ SIGNOFF_FLAGS ?=
 signoff: layout_all
 	$(MAKE) handoff
 	signoff run signoff/smp_slice.toml --out $(SIGNOFF_DIR)/smp_slice -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/smp_top_eco.toml --out $(SIGNOFF_DIR)/smp_top_eco -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/smp_top.toml --out $(SIGNOFF_DIR)/smp_top -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own_checks
 
 # ---------------------------------------------------------------------------
@@ -48,5 +46,5 @@ ir_pictures:
 	@mkdir -p doc/images
 	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_slice/ir/VDD.voltage.csv doc/images/smp_slice_ir_vdd.png 0.7 --width 480
 	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_slice/ir/VSS.voltage.csv doc/images/smp_slice_ir_vss.png 0.7 --ground --width 480
-	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top_eco/ir/VDD.voltage.csv doc/images/smp_top_ir_vdd.png 0.7 --step 2 --width 1600
-	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top_eco/ir/VSS.voltage.csv doc/images/smp_top_ir_vss.png 0.7 --ground --step 2 --width 1600
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top/ir/VDD.voltage.csv doc/images/smp_top_ir_vdd.png 0.7 --step 2 --width 1600
+	$(PYTHON_EXE) flow/ir_picture.py $(SIGNOFF_DIR)/smp_top/ir/VSS.voltage.csv doc/images/smp_top_ir_vss.png 0.7 --ground --step 2 --width 1600

@@ -7,9 +7,9 @@ TARGETS := $(BUILD)/targets
 # The final layout of each level, and the sign-off runs whose parasitics and
 # bench figures are read. Any database, DEF or netlist can stand in.
 SLICE_TARGET_DESIGN ?= $(SLICE)/9_final.odb
-TOP_TARGET_DESIGN   ?= $(BUILD)/smp_top_eco/9_final.odb
+TOP_TARGET_DESIGN   ?= $(BUILD)/smp_top/9_final.odb
 SLICE_SIGNOFF       ?= $(BUILD)/signoff/smp_slice
-TOP_SIGNOFF         ?= $(BUILD)/signoff/smp_top_eco
+TOP_SIGNOFF         ?= $(BUILD)/signoff/smp_top
 SLICE_BENCH_REPORT  ?= $(SLICE_SIGNOFF)/report.json
 TOP_BENCH_REPORT    ?= $(TOP_SIGNOFF)/report.json
 

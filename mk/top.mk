@@ -135,11 +135,10 @@ check_floorplan_cases: $(SLICE)/5_place.odb
 # ---------------------------------------------------------------------------
 .PHONY: pictures
 
-# The top's final picture is of the release 1.1 top, after its ECO.
-pictures: $(SLICE)/5_place.odb $(TOP)/5_place.odb $(SLICE_GDS) $(ECO)/9_final.gds
+pictures: $(SLICE)/5_place.odb $(TOP)/5_place.odb $(SLICE_GDS) $(TOP)/9_final.gds
 	@mkdir -p doc/images
 	@$(call gds_picture,$(SLICE_GDS),doc/images/smp_slice_final.png,--width 800)
-	@$(call gds_picture,$(ECO)/9_final.gds,doc/images/smp_top_final.png,--width 1600 --depth 1)
+	@$(call gds_picture,$(TOP)/9_final.gds,doc/images/smp_top_final.png,--width 1600 --depth 1)
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS= DEF_FILE=$(SLICE)/5_place.def RESOLUTION=0.25 \
 	  IMAGE_FILE=doc/images/smp_slice_place.png QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(SLICE_VIEWS)/smp_slice.lef DEF_FILE=$(TOP)/5_place.def RESOLUTION=0.6 \

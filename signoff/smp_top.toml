@@ -1,8 +1,6 @@
 # ---------------------------------------------------------------------------
 # smp_top.toml  Sign-off configuration of the sampler top level
 # ---------------------------------------------------------------------------
-# The release 1.0 top, the start of the release 1.1 ECO. The ECO'd top, with
-# the committed views, is signed off by smp_top_eco.toml.
 include = ["signoff/smp_top.limits.toml", "signoff/smp_top.ports.toml", "signoff/smp_top.bumps.toml"]
 design  = "designs/smp_top.json"
 
@@ -129,7 +127,7 @@ reason = "The ring master sees whether the spine is in reset through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.ring_packet", "u_ring_master.tap_request", "u_ring_master.tap_data", "u_ring_master.tap_err"]
-reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake."
+reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The packet has no reset and changes only at the tck edge that raises the request (RTL assertion ap_ring_request_stable), so a TAP reset leaves it whole for a request that the ring master may still take. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake, and test=trst_ring sweeps trst_n across every phase of one and checks that each access taken runs with the whole packet."
 
 [[crossing]]
 scheme = "qualified"
@@ -163,7 +161,24 @@ reason = "Each slice takes the three resets into its own two-flop synchronizers,
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "The TAP's state, instruction and data registers reset asynchronously from trst_n, as the test access port standard asks; tck is stopped or TMS held high around it."
+reason = "trst_n resets the TAP asynchronously, as the test access port standard asks: its state, instruction and data registers, the ring request, busy capture and response registers, the BIST request and tdo. The ring packet has no reset, so a request that the ring master takes after a TAP reset still carries the packet shifted in. Nothing outside the TAP reads trst_n, and the TAP's own side of each handshake leaves the other domain's synchronizers to settle; the bench runs test=trst_ring, test=resets_min and test=bist assert trst_n in every phase of a ring access and of a BIST start."
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views
+# ---------------------------------------------------------------------------
+# The views that chip integration reads first stand under views/; make
+# handoff builds them again from the final layout before this run.
+[[rebuilt]]
+committed = "views/smp_top.lef"
+built     = "build/handoff/smp_top.lef"
+
+[[rebuilt]]
+committed = "views/smp_top_*.lib"
+built     = "build/handoff/smp_top_*.lib"
+
+[[rebuilt]]
+committed = "views/smp_top_*.sdc"
+built     = "build/handoff/smp_top_*.sdc"
 
 # ---------------------------------------------------------------------------
 # Power: full-load window of the workload run
