@@ -109,7 +109,8 @@ set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
 # synchronizers, so their delay to a register is bounded to half a period of
 # the domain, the other half being the top's. Supported by sign-off's
 # crossing check on the reset entries and by the bench's resets_min run,
-# which asserts and releases each reset at a random phase of every clock.
+# which asserts and releases each reset midway between two edges of its own
+# clock, at a phase of the other clock that drifts through the run.
 set_max_delay 500  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
 set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
@@ -117,11 +118,13 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n}]
 # ---------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # ---------------------------------------------------------------------------
-# Each crossing is a four-phase handshake through a two-flop synchronizer, so
-# the delay to the first stage is bounded to one core period and hold is
-# left out. Supported by sign-off's crossing check on the synchronizer and
-# qualified entries, and by the bench assertions ap_ring_request_stable and
-# ap_ring_response_stable, which hold a handshake's fields still while its
+# Every crossing is a four-phase handshake, whose request and acknowledge
+# pass two-flop synchronizers while its fields are held, or the core's reset
+# state through a two-flop synchronizer. The delay to the first stage is
+# therefore bounded to one core period and hold is left out. Supported by
+# sign-off's crossing check on the synchronizer and qualified entries, and by
+# the RTL assertions ap_ring_request_stable and ap_ring_response_stable, which
+# check in the bench runs that a handshake's fields stay still while its
 # request or acknowledge is raised.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]

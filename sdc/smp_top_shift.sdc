@@ -130,12 +130,15 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 # ---------------------------------------------------------------------------
 # Crossings between clk, ring_clk and tck
 # ---------------------------------------------------------------------------
-# Each crossing is a four-phase handshake through a two-flop synchronizer, so
-# the delay to the first stage is bounded to one period of the faster clock
-# and hold is left out. Supported by sign-off's crossing check on the
-# synchronizer and qualified entries, and by the bench assertions
-# ap_ring_request_stable and ap_ring_response_stable, which hold a
-# handshake's fields still while its request or acknowledge is raised.
+# Every crossing is a four-phase handshake, whose request and acknowledge
+# pass two-flop synchronizers while its fields are held, or a status level
+# (the BIST status, the core's reset state) through a two-flop synchronizer.
+# The delay to the first stage is therefore bounded to one period of the
+# faster clock and hold is left out. Supported by sign-off's crossing check
+# on the synchronizer and qualified entries, and by the RTL assertions
+# ap_ring_request_stable and ap_ring_response_stable, which check in the
+# bench runs that a handshake's fields stay still while its request or
+# acknowledge is raised.
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks tck]

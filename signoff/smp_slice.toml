@@ -96,12 +96,12 @@ reason = "The ring stop sees whether the core is in reset through a two-flop syn
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_stop.request"]
-reason = "Request fields held by the ring stop while its request is raised; the register side takes them only once the synchronized request is seen. The bench assertion ap_ring_request_stable checks the hold."
+reason = "Request fields held by the ring stop while its request is raised; the register side takes them only once the synchronized request is seen. The RTL assertion ap_ring_request_stable in the ring stop checks the hold in the bench runs."
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_slice_regs.ring_err", "u_slice_regs.ring_rdata"]
-reason = "Response held by the register side while its acknowledge is raised; the ring stop takes it only once the synchronized acknowledge is seen. The bench assertion ap_ring_response_stable checks the hold."
+reason = "Response held by the register side while its acknowledge is raised; the ring stop takes it only once the synchronized acknowledge is seen. The RTL assertion ap_ring_response_stable in the slice registers checks the hold in the bench runs."
 
 [[crossing]]
 scheme = "reset"

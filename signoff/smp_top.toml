@@ -127,7 +127,7 @@ reason = "The ring master sees whether the spine is in reset through a two-flop 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_tap.ring_packet", "u_ring_master.tap_request", "u_ring_master.tap_data", "u_ring_master.tap_err"]
-reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The packet has no reset and changes only at the tck edge that raises the request (RTL assertion ap_ring_request_stable), so a TAP reset leaves it whole for a request that the ring master may still take. The bench runs test=tap, test=ring and test=resets_min check the answer of every TAP ring access, including those cut by a reset in each cycle of the handshake, and test=trst_ring sweeps trst_n across every phase of one and checks that each access taken runs with the whole packet."
+reason = "Packet and response of a TAP ring access, held while their request or acknowledge is raised and taken only once it is seen through its synchronizer. The packet has no reset. It is loaded only at the tck edge that takes the TAP from Exit1-DR or Exit2-DR into Update-DR, in a RING_ACCESS scan that will send (bit 56 set, the ring idle at its Capture-DR) and with ring_req low. ring_req rises at the next tck edge, which leaves Update-DR (RTL assertion ap_ring_request_stable). A TAP reset therefore never changes a packet that the ring master may still take. The bench runs test=tap, test=ring and test=resets_min check the outcome of every TAP ring access. test=resets_min also asserts ring_rst_n in each ring_clk cycle of the handshake, and sweeps trst_n across a TAP ring access from 1 ns to 530 ns after ring_req rises, at three phases of tck against ring_clk, checking that each access runs whole or not at all."
 
 [[crossing]]
 scheme = "qualified"
@@ -161,7 +161,7 @@ reason = "Each slice takes the three resets into its own two-flop synchronizers,
 [[crossing]]
 scheme = "other"
 from   = ["trst_n"]
-reason = "trst_n resets the TAP asynchronously, as the test access port standard asks: its state, instruction and data registers, the ring request, busy capture and response registers, the BIST request and tdo. The ring packet has no reset, so a request that the ring master takes after a TAP reset still carries the packet shifted in. Nothing outside the TAP reads trst_n, and the TAP's own side of each handshake leaves the other domain's synchronizers to settle; the bench runs test=trst_ring, test=resets_min and test=bist assert trst_n in every phase of a ring access and of a BIST start."
+reason = "trst_n resets the TAP asynchronously, as the test access port standard asks: its state, instruction and data registers, the ring request, busy capture and response registers, the BIST request and tdo. Nothing outside the TAP reads it. It is released with tms at 1, or at least half a tck period before the first tck edge at which tms counts (interface, resets alone), so the release needs no synchronizer. The ring master and the BIST controller see a request that trst_n drops through their two-flop synchronizers, so each either takes it or misses it, and the ring packet has no reset, so an access that the ring master takes runs with the packet shifted in. The bench run test=resets_min asserts trst_n alone, with the other resets, and across a TAP ring access from 1 ns to 530 ns after ring_req rises; test=tap asserts it with tck stopped and in the middle of a scan, and test=bist during a BIST run."
 
 # ---------------------------------------------------------------------------
 # Committed hand-off views
