@@ -21,9 +21,9 @@ SYNTH_SETTINGS     = $(MACROS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(SYNTH_LATE_
 LAYOUT = laypnr -no_init -no_splash -threads $(FLOW_THREADS) -exit
 
 # The layout tool's own repair commands, which the routing stages call
-# through the procedures of this file, and its own checks for the ECO
+# through the procedures of these files: both levels' and the top's alone
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-ECO_HOOKS    := tools/eco_hooks.tcl
+TOP_HOOKS    := tools/top_hooks.tcl
 
 # ---------------------------------------------------------------------------
 # Simulation (Poppy)
@@ -35,7 +35,7 @@ SIMULATE = poppy sim
 # ---------------------------------------------------------------------------
 EQUIVALENCE = bash tools/equivalence.sh
 
-export PLATFORM_DIR MACROS SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_LATE_DERATE LAYOUT_HOOKS ECO_HOOKS
+export PLATFORM_DIR MACROS SYNTH_EFFORT SYNTH_LEAK_PRICE SYNTH_LATE_DERATE LAYOUT_HOOKS TOP_HOOKS
 
 # ---------------------------------------------------------------------------
 # Pictures (OpenROAD, since the layout tool draws none)
