@@ -218,3 +218,54 @@ E7    Nothing asked for ``trst_n`` at power-up or said   low       interface sec
                                                                    ``tms`` at 1 or half a ``tck`` period before the
                                                                    first edge that counts
 ====  =================================================  ========  =====================================================  ===================================
+
+8. Release 1.2: top clock plan and hold repair
+==============================================
+
+Release 1.2 lays the top out anew to cut its hold buffers (run 012 gives
+the causes). Before the first layout of the plan, one reviewer with no part
+in it read the plan against the slices' timing views and a scratch layout
+of it, and timed func at 1 GHz, shift at 100 MHz with the lockup latches and
+BIST at speed, at SS and FF, both with the layout's extraction and with a
+fresh one made as sign-off makes it. The trunks' skew (8.0 ps at SS between
+the slices' pins), the clock-pin slew (38.4 ps at TT), input setup into the
+entry registers, hold out of them, the paths between the top and the slices
+in all three modes and the shift paths through the lockup latches held. The
+faults are below.
+
+====  =================================================  ========  =====================================================  ===================================
+ID    Failing case                                       Severity  Fix                                                    Covered by
+====  =================================================  ========  =====================================================  ===================================
+H1    ``u_bus_exit.out_valid`` and                       high      the tree stage and the routed stage delay each         the routed stage's check of the
+      ``u_exit_reset.sync_n``, which launch                        register on a port path that lies over 12 ps ahead     port registers (fails over 22 ps,
+      ``fsw_out_valid``, 36.4 ps ahead of the mean at              of the mean at SS by delay buffers before its clock    ``8_eco_port_registers.rpt``);
+      SS on a fresh extraction, where sign-off allows              pin; each tree is balanced within 20 ps (was 40);      run 013 sign-off ``clocks``
+      30 ps: the balance evened group means only, and              the routed stage fails when one lies over 22 ps from
+      the last spine group's earliest register lay                 the mean, since sign-off's mean read up to 8 ps
+      37.7 ps ahead                                                later than the layout's
+H2    The entry groups' 20 ps advance at SS shrank to    medium    no advance: the entry groups are balanced to the       run 013 layout and sign-off
+      3.5 ps (AXI entry) after routing and reversed at             target like the others; the kit's hold cells carry     ``slack``; ``make hold_classes``
+      FF, where the worst hold endpoint of the design              the cut in hold buffers
+      (``axi_rdata[29]``, 5.1 ps on a fresh
+      extraction) sat in that group
+H3    The named core reference register sat 12.8 ps      medium    the reference registers are the ones nearest each      the routed stage's check of the
+      after the mean at SS: input hold took 3 ps and               clock's mean in the release 1.2 layout, and the        references (fails over 5 ps,
+      output setup 13.5 ps that the specification's                routed stage fails when one lies over 5 ps from it     ``8_eco_port_references.rpt``)
+      budgets do not give
+H4    Flat timing still counted the ports from the       medium    flat timing counts from the named registers as the     run 013 flat timing;
+      flat design's own mean, and the balance set the              top does (specification 9.4), and the balance reads    ``6_cts_trunks.rpt``
+      slices' pins plus their views' mean insertion                every group at its SS midpoint
+      against the top's late arrivals, which put the
+      slices' registers 25 ps (SS) and 29 ps (FF) after
+      the top's mean
+H5    The routed repair's 8 ps aim left 5.1 ps at FF     medium    the routed repair aims at 12 ps                        run 013 sign-off ``slack`` and the
+      on a fresh extraction, which read up to 6.4 ps                                                                      goals on hold at FF (5 ps at least)
+      less hold than the layout's own; 230 endpoints
+      fell under 8 ps
+====  =================================================  ========  =====================================================  ===================================
+
+The reviewer also saw that in shift mode OpenROAD's timer, run outside
+sign-off with sign-off's case values, timed no path to or from a port,
+where the layout's timer does. That was not followed further; the
+shift-mode port figures are those of sign-off's own runs.
+

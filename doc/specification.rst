@@ -1159,8 +1159,27 @@ mode.
 
 A port budget is the share of the period spent outside the level, counted
 from the mean clock arrival at the level's registers. Every minimum budget
-is 0 ps. The top's budgets are the specification's limits. A slice's budget
-is the top's budget plus the top's wire and buffer delay to the slice pin,
+is 0 ps. The top's budgets are the specification's limits. At the top they
+count from a named register's clock pin for each clock, once the tree is
+built, rather than from whichever pin lies nearest the mean. The nearest
+pin moved between releases 1.0 and 1.1 with no path changed, and took the
+worst port figures 2 ps with it. A net rerouted by the release 1.1 change
+coupled to two trunk nets and made 28,000 registers later by 0.02 to
+0.04 ps, which moved the mean by 0.005 ps, and some 100 registers lay
+nearer the mean than that. Each named register was
+among the nearest to its clock's mean arrival, within 1.1 ps at SS and FF,
+when the release 1.2 tree was laid. The routed repair stage fails when one
+lies more than 5 ps from the mean.
+
+=============  ==========================================================
+Clock          Reference register
+=============  ==========================================================
+``clk``        ``u_bist_ctrl.g_stage[4].u_stage.fail_data_out[6]``
+``ring_clk``   ``u_ring_master.pass_data_q[46]``
+``tck``        ``u_tap.response_q[48]``
+=============  ==========================================================
+
+A slice's budget is the top's budget plus the top's wire and buffer delay to the slice pin,
 plus 30 ps of margin for the clock skew between the levels. The top's delays
 are estimated at the slow corner with the 5% derate from these figures:
 
@@ -1287,11 +1306,11 @@ Bank select register (QN)               1 in func and shift, 0 in bist
 The top's reset bounds to the slices' reset pins end at no register in the
 flat design. There the top's bound of one period from each reset port to
 every register of its domain covers the path into each slice. Port delays
-count from the mean clock arrival at the registers of the flat design,
-those of the slices included.
+count from the top's named reference registers, as at the top.
 
-The run passes when the setup and hold slack of every mode at both corners
-is zero or more, and every net with a load has parasitics. Paths through a
+The run passes when the setup slack of every mode at both corners is zero
+or more, the hold slack is zero or more at SS and 5 ps or more at FF, and
+every net with a load has parasitics. Paths through a
 slice pin are reported apart, since only the flat run times them whole.
 
 10. Top floorplan
@@ -1453,14 +1472,50 @@ laid along the spine from a root at the middle of the row: trunks of 261.8,
 that every path from the root to a slice has the same seven repeaters and
 the same wire. The trunks carry a double-width, double-spacing rule on M6
 and M7, and no later repair may change them. Under each slice the leaf
-feeds the slice's pin through one buffer and the spine's sinks nearest that
-slice through another. The tree builder grows only the trees below those
-spine buffers, clock gates and their branches included, and balances them.
-The slices and the eight spine groups are then brought to the latest of
-them at SS by whole delay buffers ahead of their leaf buffers, the slices
-counted at their pins plus the mean of the earliest and latest insertion
-delay of their timing view. ``ring_clk`` reaches the slices' ``ring_clk``
-pins by a tree of the same shape, and ``tck`` has a small tree of its own.
+feeds three buffers: one for the slice's pin, one for the entry registers
+nearest that slice, and one for the spine's other sinks there. The entry
+registers are those that take a core clock input port (``fsw_in_*``,
+``axi_r*``, ``axi_arready``, ``req_*``, ``res_ready*``) through buffers
+alone, found by a walk of the netlist from the ports, and a clock gate
+counts as an entry sink when most of its registers are entry registers. In
+this design they are the bus entry stage (289 flops, under slice 0) and
+the beat distribution's entry registers (about 520 flops, under slice 3).
+The tree builder grows only the trees below the spine and entry buffers,
+clock gates and their branches included, and balances each within 20 ps.
+The slices, the spine groups and the entry groups are then brought to the
+latest of them at SS by whole SLVT delay buffers ahead of their leaf
+buffers, every group counted at the midpoint of its registers' early and
+late arrival, the slices at their pins' midpoint plus the mean of the
+earliest and latest insertion delay of their timing view. The delay
+buffers share the threshold of the trees' buffers and of the slices' trees,
+so that a balance made at SS holds at FF.
+
+Sign-off holds every register on a port path within 30 ps of its clock's
+mean arrival. Registers on port paths are those that a timed port reaches,
+or that reach one, through logic alone. The tree stage delays each of them
+that lies more than 12 ps ahead of the mean at SS by delay buffers right
+before its clock pin, one chain for all such registers of one clock net;
+the routed repair stage does the same again, since routing moved the bus
+entry column 15 ps earlier than the tree stage's estimate, and then fails
+when one lies more than 22 ps from the mean at SS or FF, as sign-off's mean
+read up to 8 ps later than the layout's. The trees are not tuned again after
+the clock tree stage, so that its hold repair stands on the arrivals that
+routing keeps.
+
+Hold is repaired twice. The clock tree stage repairs it on placement
+estimates to 5 ps past the clock. The routed repair stage reads the
+extraction back into each corner and gives every endpoint under 12 ps at SS
+or FF delay cells right before its own pin, as many as cover its shortfall
+at both corners: ``BUFx2`` (24 ps at SS, 12.5 ps at FF), ``HB2xp67`` (35 and
+18 ps) and ``HB4xp67`` (66 and 33.5 ps), smallest first. An endpoint keeps
+at least 15 ps of setup slack beyond 1.2 times its cells' delay at SS, or
+is left and reported. Only the nets of new and moved cells are routed
+again, in up to three rounds. The 12 ps aim leaves sign-off 5 ps at FF,
+since its extraction read up to 6.4 ps less hold than the layout's. The
+kit's hold cells (``HB1xp67`` to ``HB4xp67``) serve both repairs and no
+other step.
+``ring_clk`` reaches the slices' ``ring_clk`` pins by a tree of the same
+shape, without entry groups, and ``tck`` has a small tree of its own.
 After the tree the flops of each of the top's scan segments are ordered by
 clock leaf, so that most shift paths join flops of one leaf net. Registers that hold
 data while idle stand behind clock gates whose enables come from registers

@@ -20,8 +20,12 @@ set clock_trunk_insts {}
 set clock_trunk_nets  {}
 set clock_groups      [dict create]
 set tree_nets {}
-foreach {port trunk_y} [list clk $clk_trunk_y ring_clk $ring_trunk_y] {
-  lappend tree_nets {*}[build_clock_trunks $port $port ${port}_trunk $trunk_y $clock_leaf_y]
+# Registers that take the core clock's inputs through buffers alone get a
+# leaf buffer of their own, so that they can be clocked ahead of the rest.
+set entry_registers [input_registers [get_ports $clock_entry_inputs]]
+puts "registers that take clocked inputs: [dict size $entry_registers]"
+foreach {port trunk_y entries} [list clk $clk_trunk_y $entry_registers ring_clk $ring_trunk_y {}] {
+  lappend tree_nets {*}[build_clock_trunks $port $port ${port}_trunk $trunk_y $clock_leaf_y $entries]
 }
 detailed_placement
 foreach inst $clock_trunk_insts {
@@ -61,14 +65,6 @@ set_propagated_clock [all_clocks]
 read_constraints
 set_propagated_clock [all_clocks]
 
-# Flat timing counts the clocked outputs from a mean clock arrival that the
-# slices' registers put later, at FF, than the top's own mean, so their hold
-# is repaired here against a reserve. This is the flow's alone: sign-off
-# reads the constraints as they stand.
-foreach ports [list [get_ports req_ready*] [get_ports {res_valid* res_data*}] $axi_out \
-                    [get_ports {fsw_out_valid fsw_out_data*}]] {
-  set_output_delay {*}$core -min [expr {-$output_hold_reserve}] $ports
-}
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------
@@ -76,7 +72,8 @@ estimate_parasitics -placement
 # ---------------------------------------------------------------------------
 # Each slice's registers lie its view's insertion delay behind its pin. The
 # slices and the spine's register groups are delayed to the latest of them
-# at SS, in rounds, since each delay moves the estimate a little.
+# at SS, in rounds, since each delay moves the estimate a little. The entry
+# groups are brought to the advance short of it.
 set insertion [dict create]
 foreach port {clk ring_clk} {
   dict set insertion $port [view_insertion $views/${slice_master}_slow.lib $port]
@@ -91,7 +88,7 @@ foreach port {clk ring_clk} {
   set target [latest_clock_group $name $delay]
   set step $clock_delay_step
   for {set round 0} {$round < 4} {incr round} {
-    lassign [balance_clock_groups $name $delay $target $clock_delay_master $step] added before moved
+    lassign [balance_clock_groups $name $delay $target $clock_delay_master $step [dict get $clock_entry_advance $port]] added before moved
     if {$added == 0} {
       estimate_parasitics -placement
       break
@@ -108,6 +105,19 @@ foreach port {clk ring_clk} {
 }
 close $channel
 report_clock_skew -digits 1 > $reports/6_cts_skew_before_repair.rpt
+report_port_references $sdc_file $reports/6_cts_port_references.rpt
+set budgeted_ports [lmap bterm [[ord::get_db_block] getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $unbudgeted_ports ? [continue] : [get_ports [$bterm getName]]}
+}]
+# A register on a port path that the tree put well ahead of its clock's
+# mean, such as the bus exit's valid flop on the last spine group's trunk,
+# is delayed toward it, since sign-off holds them within 30 ps of the mean.
+set pulled [pull_port_registers $budgeted_ports $port_register_pull $clock_delay_master $port_register_step]
+detailed_placement
+estimate_parasitics -placement
+puts "registers on port paths delayed toward the mean: $pulled buffers"
+puts [format "registers on port paths: %.1f ps at most from the mean" \
+  [report_port_registers $budgeted_ports $reports/6_cts_port_registers.rpt]]
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -115,7 +125,9 @@ report_clock_skew -digits 1 > $reports/6_cts_skew_before_repair.rpt
 set_opt_config -area_per_period $area_per_period
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_masters
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_masters
 detailed_placement
 check_placement -verbose
 global_connect

@@ -22,10 +22,9 @@ estimate_parasitics -global_routing
 set_opt_config -area_per_period $area_per_period
 global_route -start_incremental
 
-# The trees are evened out on their global routes first: on the top's 1 mm
-# spine, routed trunks left 130 ps of skew between branches that the tree
-# builder had balanced on its wire estimate.
-balance_clock_routes $cts_max_skew
+# The trees stand as the clock tree stage balanced and repaired them. Tuned
+# again here, they moved the arrivals behind that stage's hold repair, and
+# the routed design then needed 670 hold buffers more.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # Hold waits for the extracted routes: on the global routes the top's trunks

@@ -79,7 +79,7 @@ top_route_stage = $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),$(1),$(2)
 
 $(call top_stage,groute,7_groute,$(TOP)/6_cts.odb flow/route_common.tcl flow/top_settings_route.tcl $(LAYOUT_HOOKS),7_groute_summary.rpt)
 $(call top_route_stage,route,7_route,$(TOP)/7_groute.odb,7_route_summary.rpt)
-$(call top_route_stage,eco,8_eco,$(TOP)/7_route.odb $(LAYOUT_HOOKS),8_eco_summary.rpt)
+$(call top_stage,eco,8_eco,$(TOP)/7_route.odb flow/route_common.tcl flow/top_settings_route.tcl flow/top_clock_tree.tcl $(TOP_HOOKS),8_eco_summary.rpt)
 $(eval $(call layout_stage,smp_top,$(TOP),$(TOP_SDC),final,9_final,flow/final.tcl,$(TOP)/8_eco.odb flow/final.tcl,))
 
 # ---------------------------------------------------------------------------

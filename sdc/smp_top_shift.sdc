@@ -43,10 +43,23 @@ set_case_analysis 0 $slice_bist_sel
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# Port budgets count from a named register's clock pin once the tree is
+# built. The pin nearest the mean arrival, which the helper would pick, moves
+# with any change of the tree and took the worst port figures 2 ps with it.
+# Each named register was the nearest to its clock's mean arrival at SS and
+# FF, within 1 ps, when the release 1.2 tree was laid. The clock tree and
+# routed repair stages report each pin's distance from the mean.
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
-set jtag [at_mean_arrival tck]
+proc at_register {clock pin} {
+    set measured [at_mean_arrival $clock]
+    if {[llength $measured] > 2} {
+        return [list -clock $clock -reference_pin [get_pins $pin]]
+    }
+    return $measured
+}
+set core [at_register clk      {u_bist_ctrl.g_stage[4].u_stage.fail_data_out[6]$_DFF_P_/CLK}]
+set ring [at_register ring_clk {u_ring_master.pass_data_q[46]$_DFF_P_/CLK}]
+set jtag [at_register tck      {u_tap.response_q[48]$_DFFE_PN0P_/CLK}]
 
 # ---------------------------------------------------------------------------
 # clk: warp requests (north)
