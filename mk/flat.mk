@@ -10,6 +10,8 @@ FLAT_DIR     ?= $(BUILD)/flat/$(FLAT_STAGE)
 FLAT_MODES   ?= func shift bist
 FLAT_CORNERS ?= SS FF
 FLAT_PATHS   ?= 5
+# Hold slack that the fast corner must keep, in ps; other corners keep 0
+FLAT_HOLD_MARGIN_FF ?= 5
 
 FLAT_TOP   := smp_top
 FLAT_SLICE := smp_slice
@@ -79,6 +81,7 @@ $(FLAT_DIR)/$(1)/$(2)/summary.tsv: tests/flat_timing/flat_timing.tcl $(FLAT_SDC_
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) FLAT_SLICE_SPEF=$(subst CORNER,$(2),$(FLAT_SLICE_SPEF)) \
 	  FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_PATHS=$(FLAT_PATHS) \
+	  FLAT_HOLD_MARGIN=$(if $(filter FF,$(2)),$(FLAT_HOLD_MARGIN_FF),0) \
 	  FLAT_REPORTS=$$(@D) THREADS=$(THREADS) \
 	  $(LAYOUT) tests/flat_timing/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 || { tail -n 30 $$(@D)/flat_timing.log; exit 1; }
 	@test -s $$@ || { echo "flat timing: $(1) at $(2) wrote no summary"; tail -n 30 $$(@D)/flat_timing.log; exit 1; }
@@ -87,7 +90,7 @@ endef
 FLAT_SUMMARIES := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)/$(corner)/summary.tsv))
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_run,$(mode),$(corner)))))
 
-.PHONY: flat_timing flat_timing_case
+.PHONY: flat_timing flat_timing_case flat_timing_hold_case
 
 # Sessions run one after another, so that THREADS holds under make -j.
 .NOTPARALLEL: flat_timing
@@ -124,3 +127,26 @@ flat_timing_case:
 	  tail -n 30 $(FLAT_CASE_DIR)/make.log; \
 	  echo "FAIL  flat_timing_case: flat timing failed, but not on setup slack"; exit 1; \
 	fi
+
+# The same run of func at FF with a hold margin over any hold slack of the
+# design must fail on hold, which shows that the margin is applied.
+FLAT_HOLD_CASE_DIR    ?= $(FLAT_DIR)/hold_case
+FLAT_HOLD_CASE_MARGIN ?= 500
+
+flat_timing_hold_case:
+	@mkdir -p $(FLAT_HOLD_CASE_DIR)
+	@rm -rf $(FLAT_HOLD_CASE_DIR)/func
+	@if $(MAKE) --no-print-directory flat_timing FLAT_STAGE=$(FLAT_STAGE) FLAT_DIR=$(FLAT_HOLD_CASE_DIR) \
+	    FLAT_MODES=func FLAT_CORNERS=FF FLAT_HOLD_MARGIN_FF=$(FLAT_HOLD_CASE_MARGIN) > $(FLAT_HOLD_CASE_DIR)/make.log 2>&1; then \
+	  cat $(FLAT_HOLD_CASE_DIR)/make.log; \
+	  echo "FAIL  flat_timing_hold_case: flat timing passed with $(FLAT_HOLD_CASE_MARGIN) ps of hold margin at FF"; exit 1; \
+	elif awk -F'\t' 'NR == 1 { for (i = 1; i <= NF; i++) column[$$i] = i } \
+	    NR == 2 && $$column["verdict"] == "FAIL" && $$column["reasons"] ~ /hold/ { found = 1 } \
+	    END { exit !found }' $(FLAT_HOLD_CASE_DIR)/func/FF/summary.tsv 2>/dev/null; then \
+	  grep -E '^(func|FLAT)' $(FLAT_HOLD_CASE_DIR)/make.log; \
+	  echo "PASS  flat_timing_hold_case: flat timing failed on hold with $(FLAT_HOLD_CASE_MARGIN) ps of margin at FF"; \
+	else \
+	  tail -n 30 $(FLAT_HOLD_CASE_DIR)/make.log; \
+	  echo "FAIL  flat_timing_hold_case: flat timing failed, but not on hold"; exit 1; \
+	fi
+

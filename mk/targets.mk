@@ -14,7 +14,8 @@ SLICE_BENCH_REPORT  ?= $(SLICE_SIGNOFF)/report.json
 TOP_BENCH_REPORT    ?= $(TOP_SIGNOFF)/report.json
 
 SLICE_TARGETS := target_slvt_share_slice target_slice_utilization target_clock_slew_slice target_bench_figures_slice
-TOP_TARGETS   := target_slvt_share_top target_channel_width target_clock_slew_top target_bench_figures_top
+TOP_TARGETS   := target_slvt_share_top target_channel_width target_clock_slew_top target_bench_figures_top \
+                 target_hold_buffers target_release_pins
 
 .PHONY: targets_slice targets_top targets_cases $(SLICE_TARGETS) $(TOP_TARGETS)
 
@@ -58,6 +59,12 @@ target_clock_slew_top:
 
 target_bench_figures_top:
 	@$(call target_check,bench_figures,smp_top,$(TOP_BENCH_REPORT),$(TOP_SIGNOFF))
+
+target_hold_buffers:
+	@$(call target_check,hold_buffers,smp_top,$(TOP_TARGET_DESIGN),$(TOP_SIGNOFF))
+
+target_release_pins:
+	@$(call target_check,release_pins,smp_top,$(TOP_TARGET_DESIGN),$(TOP_SIGNOFF))
 
 # ---------------------------------------------------------------------------
 # Cases

@@ -10,6 +10,38 @@ def   = "build/smp_top/9_final.def"
 gds   = "build/smp_top/9_final.gds"
 
 # ---------------------------------------------------------------------------
+# Release 1.2 against release 1.1's top
+# ---------------------------------------------------------------------------
+# Release 1.1's top held 30,740 placed cells of 4,662.9 um2 and drew 9.11 mW
+# of its own at full load. Release 1.2 stays below each, and keeps 5 ps of
+# hold slack at FF in every mode. Its hold buffers and pins are checked by
+# the project's own targets.
+[[goal]]
+figure = "placed_cells"
+max    = 30739
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 4662.8
+
+[[goal]]
+figure = "own_power_mw"
+value  = "internal_power_mw + switching_power_mw + leakage_power_mw"
+max    = 9.1
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_bist_FF_ns"
+min    = 0.005
+
+# ---------------------------------------------------------------------------
 # Kit macros, simulated by the project's own models
 # ---------------------------------------------------------------------------
 [[macro]]

@@ -244,12 +244,13 @@ foreach {side word} {max setup min hold} {
 # ---------------------------------------------------------------------------
 # Every endpoint is judged: paths between registers inside a level or
 # across the hierarchy, the resets' bounds, and the clocked ports' budgets,
-# which count from the mean clock arrival at the registers of the flat
-# design, the slices' included.
+# which count from the top's named reference registers, as at the top.
+# Hold must also keep the margin that the run is given, in ps.
 set reasons {}
+set least [dict create setup 0.0 hold $::env(FLAT_HOLD_MARGIN)]
 foreach word {setup hold} {
   set worst [dict get $figures ${word}_wns]
-  if {$worst eq "none" || $worst < 0} {
+  if {$worst eq "none" || $worst < [dict get $least $word]} {
     lappend reasons $word
   }
 }

@@ -20,7 +20,7 @@ for case_file in "$here"/cases/*/*.tcl; do
       level=smp_slice
       input=$SLICE_TARGET_DESIGN
       ;;
-    channel_width)
+    channel_width|hold_buffers|release_pins)
       level=smp_top
       input=$TOP_TARGET_DESIGN
       ;;
