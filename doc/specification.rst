@@ -1166,10 +1166,10 @@ pin moved between releases 1.0 and 1.1 with no path changed, and took the
 worst port figures 2 ps with it. A net rerouted by the release 1.1 change
 coupled to two trunk nets and made 28,000 registers later by 0.02 to
 0.04 ps, which moved the mean by 0.005 ps, and some 100 registers lay
-nearer the mean than that. Each named register was
-among the nearest to its clock's mean arrival, within 1.1 ps at SS and FF,
-when the release 1.2 tree was laid. The routed repair stage fails when one
-lies more than 5 ps from the mean.
+nearer the mean than that. Each named register was among the nearest to
+its clock's mean arrival when the release 1.2 tree was laid, and lies
+within 1.5 ps of it at SS and FF in that layout. The routed repair stage
+fails when one lies more than 5 ps from the mean.
 
 =============  ==========================================================
 Clock          Reference register

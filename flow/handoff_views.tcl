@@ -105,10 +105,25 @@ if {$step eq "views"} {
   write_spef $spef
   read_spef $spef
 
-  # Mean clock arrival at the registers, from which the port budgets count
+  # Clock arrival from which the port budgets count: at the register that
+  # the constraints name for the clock, else the mean at the registers
+  set named [dict create]
+  foreach {all clock pin} [regexp -all -inline {at_register\s+(\S+)\s+\{([^\}]+)\}} $text] {
+    dict set named $clock $pin
+  }
   set channel [open $work/${design}_arrival_$role.tsv w]
   foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-    puts $channel [format "%s\t%.1f" $clock [mean_clock_arrival $clock]]
+    if {[dict exists $named $clock]} {
+      with_output_to_variable arrival {report_arrival -digits 3 [get_pins [dict get $named $clock]]}
+      if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $arrival -> early late]} {
+        puts "Error: no arrival of $clock at [dict get $named $clock]"
+        exit 1
+      }
+      set at [expr {($early + $late) / 2.0}]
+    } else {
+      set at [mean_clock_arrival $clock]
+    }
+    puts $channel [format "%s\t%.1f" $clock $at]
   }
   close $channel
 
@@ -135,9 +150,9 @@ if {$step eq "views"} {
   # takes, and with the port delays counted from the clock itself. The mean
   # arrival that sign-off counts them from is given in a comment.
   set arrival_note [list \
-    "# Port delays count from the mean clock arrival at this level's registers," \
-    "# which sign-off gives as a reference pin. In this layout, functional" \
-    "# mode, that arrival is (ps):" \
+    "# Port delays count from the clock's arrival at the register that the" \
+    "# project's constraints name as its reference, near the mean arrival at" \
+    "# this level's registers. In this layout, functional mode, it is (ps):" \
     [format "#   %-10s %8s %8s %8s" clock slow typical fast]]
   set arrivals {}
   foreach corner_role {slow typical fast} {
@@ -193,7 +208,10 @@ if {$step eq "views"} {
       } elseif {[regexp {^\s*source\s+\S*/signoff/sdc\.tcl\s*$} $chunk]} {
         set lines [concat $lines $comments]
         set comments {}
-      } elseif {[regexp {^\s*set\s+(\S+)\s+\[at_mean_arrival\s+(\S+)\]\s*$} $chunk -> name clock]} {
+      } elseif {[regexp {^\s*proc\s+at_register\s} $chunk]} {
+        set lines [concat $lines $comments]
+        set comments {}
+      } elseif {[regexp {^\s*set\s+(\S+)\s+\[at_(?:mean_arrival|register)\s+(\S+)(?:\s+\{[^\}]*\})?\]\s*$} $chunk -> name clock]} {
         set lines [concat $lines $comments]
         set comments {}
         if {!$noted} {

@@ -143,3 +143,5 @@ pictures: $(SLICE)/5_place.odb $(TOP)/5_place.odb $(SLICE_GDS) $(TOP)/9_final.gd
 	  IMAGE_FILE=doc/images/smp_slice_place.png QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(SLICE_VIEWS)/smp_slice.lef DEF_FILE=$(TOP)/5_place.def RESOLUTION=0.6 \
 	  IMAGE_FILE=doc/images/smp_top_place.png QT_QPA_PLATFORM=offscreen $(PICTURE) flow/picture.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) EXTRA_LEFS=$(SLICE_VIEWS)/smp_slice.lef DEF_FILE=$(TOP)/9_final.def RESOLUTION=0.6 \
+	  IMAGE_FILE=doc/images/smp_top_clock.png QT_QPA_PLATFORM=offscreen $(PICTURE) flow/clock_picture.tcl

@@ -62,9 +62,9 @@ set_load 4 [all_outputs]
 # Port budgets count from a named register's clock pin once the tree is
 # built. The pin nearest the mean arrival, which the helper would pick, moves
 # with any change of the tree and took the worst port figures 2 ps with it.
-# Each named register was the nearest to its clock's mean arrival at SS and
-# FF, within 1 ps, when the release 1.2 tree was laid. The clock tree and
-# routed repair stages report each pin's distance from the mean.
+# Each named register lay within 1.5 ps of its clock's mean arrival at SS
+# and FF in the release 1.2 layout, and the routed repair stage fails when
+# one lies more than 5 ps from it.
 source /opt/signoff/sdc.tcl
 proc at_register {clock pin} {
     set measured [at_mean_arrival $clock]

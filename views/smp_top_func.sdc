@@ -47,13 +47,19 @@ set_case_analysis 0 $slice_bist_sel
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
-# Port delays count from the mean clock arrival at this level's registers,
-# which sign-off gives as a reference pin. In this layout, functional
-# mode, that arrival is (ps):
+# Port budgets count from a named register's clock pin once the tree is
+# built. The pin nearest the mean arrival, which the helper would pick, moves
+# with any change of the tree and took the worst port figures 2 ps with it.
+# Each named register lay within 1.5 ps of its clock's mean arrival at SS
+# and FF in the release 1.2 layout, and the routed repair stage fails when
+# one lies more than 5 ps from it.
+# Port delays count from the clock's arrival at the register that the
+# project's constraints name as its reference, near the mean arrival at
+# this level's registers. In this layout, functional mode, it is (ps):
 #   clock          slow  typical     fast
-#   clk           456.5    349.6    291.7
-#   ring_clk      295.5    233.4    201.0
-#   tck            88.7     70.9     61.5
+#   clk           470.3    361.5    303.1
+#   ring_clk      326.1    256.2    218.9
+#   tck            87.1     68.7     58.9
 set core {-clock clk}
 set ring {-clock ring_clk}
 set jtag {-clock tck}
@@ -124,7 +130,8 @@ set_output_delay {*}$jtag -min 0     [get_ports tdo]
 # within one period of its domain: a path into a slice ends at the slice's
 # timing view, which carries the slice's own half of that period. Supported
 # by sign-off's crossing check on the reset entries and by the bench's
-# resets_min run, which releases each reset at a random phase of every clock.
+# resets_min run, which asserts and releases each reset at a falling edge of
+# its own clock, at a phase of the other clocks that drifts through the run.
 set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to [all_registers -data_pins]
 set_max_delay 1000  -ignore_clock_latency -from [get_ports {rst_n fsw_rst_n}] -to $slice_clk_resets
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]        -to [all_registers -data_pins]
@@ -138,12 +145,15 @@ set_false_path -hold -from [get_ports {rst_n fsw_rst_n ring_rst_n trst_n}]
 # ---------------------------------------------------------------------------
 # Crossings between clk, ring_clk and tck
 # ---------------------------------------------------------------------------
-# Each crossing is a four-phase handshake through a two-flop synchronizer, so
-# the delay to the first stage is bounded to one period of the faster clock
-# and hold is left out. Supported by sign-off's crossing check on the
-# synchronizer and qualified entries, and by the bench assertions
-# ap_ring_request_stable and ap_ring_response_stable, which hold a
-# handshake's fields still while its request or acknowledge is raised.
+# Every crossing is a four-phase handshake, whose request and acknowledge
+# pass two-flop synchronizers while its fields are held, or a status level
+# (the BIST status, the core's reset state) through a two-flop synchronizer.
+# The delay to the first stage is therefore bounded to one period of the
+# faster clock and hold is left out. Supported by sign-off's crossing check
+# on the synchronizer and qualified entries, and by the RTL assertions
+# ap_ring_request_stable and ap_ring_response_stable, which check in the
+# bench runs that a handshake's fields stay still while its request or
+# acknowledge is raised.
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay 1000  -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks tck]
