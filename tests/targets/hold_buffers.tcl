@@ -33,7 +33,8 @@ foreach inst [$block getInsts] {
   } else {
     lappend other_names $name
   }
-  if {![string match BUF* [[$inst getMaster] getName]]} {
+  # Buffers and the kit's hold cells
+  if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
     lappend other_names "$name ([[$inst getMaster] getName])"
   }
 }
@@ -46,6 +47,6 @@ item count [expr {$count <= $most_allowed}] \
   [format "%s hold buffers (%s holdN from the tool's repairs, %s hold_routeN from the routed stage), %s at most" \
     [thousands $count] [thousands [dict get $by_stage tree]] [thousands [dict get $by_stage routed]] [thousands $most_allowed]]
 item names [expr {[llength $other_names] == 0}] \
-  "[llength $other_names] cells named hold that are no hold buffer[expr {[llength $other_names] ? ": [lrange $other_names 0 4]" : ""}]"
+  "[llength $other_names] cells named hold that are no buffer or hold cell[expr {[llength $other_names] ? ": [lrange $other_names 0 4]" : ""}]"
 
 summary [format "%s hold buffers (%s at most) in %s" [thousands $count] [thousands $most_allowed] $design]
