@@ -83,12 +83,13 @@ Worst path of each class, all at FF:
   51.0 ps, 1.
 - other: ``axi_arready`` to ``u_tile_arbiter.arvalid_q``, 22.8 ps, 2.
 
-The worst bus entry path, in short::
+The worst bus entry path, in short (the reference register is the one that
+the helper picked in this session)::
 
-  282.2 ^ u_beat_dist.g_stage[2].u_stage.g_entry[0].value[213]/CLK   reference
-  282.2 v input external delay                                      0 ps minimum
-  297.0 v input413/Y (BUFx2_ASAP7_75t_R)
-  375.3 v u_bus_entry.out_data[233]/D      after hold13174 to hold13179
+  285.5 ^ u_beat_dist.g_entry[0].value[161]/CLK   reference
+  285.5 v input external delay                   0 ps minimum
+  287.1 v fsw_in_data[233] (in)
+  378.6 v u_bus_entry.out_data[233]/D      after input413 and hold13174 to hold13179
   345.5 ^ u_bus_entry.out_data[233]/CLK    capture, trunk to leaf 0 and 8 levels
    10.0   clock uncertainty
     7.9   library hold time
@@ -150,6 +151,37 @@ Six causes account for the top's buffers.
    reference, a pin near the mean of the slices' registers as well.
 6. The repair's cell. Each buffer is a BUFx2 of about 12 ps at FF and 19 ps
    at SS, so a 60 ps shortfall takes five or six cells in a row.
+
+Reference pin of flat timing between releases 1.0 and 1.1
+=========================================================
+
+Run 011 had left open why flat timing's port reference, the register pin
+nearest the mean clock arrival of the flat design, changed between
+releases 1.0 and 1.1 with no path changed. Both tops were extracted from
+their DEFs as sign-off extracts (the release 1.1 file came out equal to
+sign-off's own but for its date), and the flat design of each was timed
+with release 1.1's constraints, one corner a session, as the flat timing
+script sets it up. Over 113,011 registers:
+
+======  =======  ==============  ==============  ========================
+Corner  Release  Mean (ps)       Within 10 fs    Pin picked
+======  =======  ==============  ==============  ========================
+FF      1.0      338.651462      196             slice 3, a queue register
+FF      1.1      338.656546      189             slice 2, a queue register
+SS      1.0      514.873242      175             slice 7, a read register
+SS      1.1      514.880357      154             slice 2, a filter register
+======  =======  ==============  ==============  ========================
+
+No clock net was rerouted by the release 1.1 change, but one rerouted net,
+``net3820``, runs beside the two trunk nets that feed slices 0 and 1 and
+the spine group under slice 1, and coupled 0.02 fF to each. That made
+27,831 registers later by 0.016 to 0.041 ps and the mean later by 0.005 ps
+(FF) and 0.007 ps (SS). About 100 registers lay nearer the new mean than
+the old pick, so the pick changed, and with it the clock path that each
+port's register shares with the reference, which moved the worst port
+figures by about 2 ps (run 011's record gives them). Neither picked pin's
+own arrival changed. Release 1.2 names its
+reference registers in the constraints instead.
 
 Trials
 ======
