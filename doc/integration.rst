@@ -22,8 +22,10 @@ The files that integration receives are listed in section 11.
 The block is a rectangle with its origin at the lower left corner, and its
 sides are named below as it stands in R0. The outline, pins and bumps of
 sections 1 to 3 are those of the layout of release 1.0 (run 009), which the
-ECO of release 1.1 keeps (run 010). The main items of the
-outline are listed below.
+ECO of release 1.1 kept (run 010) and release 1.2 keeps: its top is laid
+out anew on the same outline, pins and power grid, and its LEF view is
+byte for byte release 1.1's (run 013). The main items of the outline are
+listed below.
 
 =====================  ======================================================
 Item                   Value
@@ -226,8 +228,12 @@ bist    1.0 ns      0            0              at-speed memory BIST
 
 A port budget is the time of the period spent outside the block. It counts
 from the mean clock arrival at the block's registers, and every minimum
-budget is 0 ps. The hand-off constraint files give that arrival at each
-corner in a comment over the port delays. Every port is timed with a
+budget is 0 ps. From release 1.2 on the block's own constraints state that
+arrival as the clock pin of one named register for each clock, which lies
+within 1.5 ps of the mean at SS and FF (``u_bist_ctrl.g_stage[4].u_stage.fail_data_out[6]``
+for ``clk``, ``u_ring_master.pass_data_q[46]`` for ``ring_clk``,
+``u_tap.response_q[48]`` for ``tck``). The hand-off constraint files give
+its arrival at each corner in a comment over the port delays. Every port is timed with a
 ``BUFx2_ASAP7_75t_L`` driver and a 4 fF load. The budgets of each interface
 are listed below.
 
@@ -444,9 +450,9 @@ and the corners differ only in their cell delays.
 Each mode's constraint file is the level's own file from ``sdc/`` as
 sign-off applies it. The branch that sign-off's mode setting selects is
 written in place of the choice between it and the layout's branch. Sign-off
-counts the port delays from the mean clock arrival at the registers through
-a reference pin of its own, so the hand-off files name the clock alone and
-give that arrival at each corner in a comment. Each file is read back on the
+counts the port delays from the clock pin of a named register near the mean
+clock arrival at the registers, so the hand-off files name the clock alone
+and give that pin's arrival at each corner in a comment. Each file is read back on the
 layout, and a name that matches nothing stops the build.
 
 ``make handoff HANDOFF_RUN=NNN`` records the run in the manifest. The
@@ -459,8 +465,10 @@ are written again.
 
 The views that integration reads first, the top's LEF, its three timing
 models and its three mode constraint files, are also committed under
-``views/``. From release 1.1 on they are written from the top after its
-ECO (``build/smp_top_eco``). ``make views`` builds the hand-off and copies them there. The
+``views/``. Release 1.1's were written from the top after its ECO;
+release 1.2's from the top laid out anew (``build/smp_top``), whose LEF is
+the same file and whose Liberty arcs at the ports follow its new clock tree
+and hold repair. ``make views`` builds the hand-off and copies them there. The
 top's sign-off run holds each committed file equal to the one that
 ``make handoff`` has just built (Liberty figures within 1% or 0.5 ps), so
 the committed views always belong to the layout that the run judged.

@@ -95,7 +95,8 @@ it (``_12931_``, ``_12935_``), the new cells' nets (``eco_net_packet_exit``,
 
 .. image:: ../doc/images/smp_top_eco_tap.png
 
-The picture (``make eco_picture``) shows those nets in the TAP region
+The picture (``make eco_picture`` at release 1.1's commit ``d57b20a``,
+whose ``flow/eco_picture.py`` draws it) shows those nets in the TAP region
 before (left) and after (right), coloured by layer, over the cells they
 join; the replaced fillers (left) and new cells (right) are in red.
 

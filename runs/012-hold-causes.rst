@@ -116,9 +116,10 @@ Causes
 
 Six causes account for the top's buffers.
 
-1. The port budgets. Three classes (bus entry, AXI beats, requests and
-   results) put 6,850 buffers on the paths from input ports, whose minimum
-   delay is 0 ps from the reference register's clock. That reference gets
+1. The port budgets. 6,647 buffers sit on paths that start at an input
+   port (most of the classes bus entry, AXI beats, and requests and
+   results, 6,850 buffers in all), whose minimum delay is 0 ps from the
+   reference register's clock. That reference gets
    no credit for a clock path shared with the capture register, so the 5%
    derates count on both whole clock paths: 31 to 32 ps at FF on about
    300 ps of insertion, and about 48 ps at SS on 485 ps. With the 18 ps of
