@@ -135,7 +135,9 @@ Every figure below is taken at the typical corner (0.70 V) from the
 release sign-off runs (run 009), with each slice at the power of its own
 run. The release 1.1 top's whole run (run 010) and its release run (run
 011) gave the same power and
-drop. The drop inside the block is shared between the levels as in the
+drop. Release 1.2's top (run 013) draws 538.1 mW with the slices and
+7.99 mW in its own cells, with 1.25% of drop on VDD and 1.41% on VSS.
+The drop inside the block is shared between the levels as in the
 specification, section 11.2, and ``doc/power.rst`` gives the rest.
 
 ==================================================  ====================

@@ -23,6 +23,13 @@ two of eight with the release 1.1 bench, whose patch changes the random data
 that the simulator draws, and 231.2 mW, 7.96% and 31.37%, as below, with the
 release 1.0 bench on the same netlist (run 010).
 
+Release 1.2 lays the top out anew with the same slice, outline and grid
+(run 013, commit ``2f9234c``). Its sign-off power is 538.1 mW with the
+slices, of which the top's own cells draw 7.99 mW (9.11 mW in release 1.1),
+and its static drop 1.25% on VDD and 1.41% on VSS. On its netlists the
+standard-cell figures of section 1 read 237.3 mW at full load, 7.88% idle
+and 29.11% for two of eight.
+
 1. Standard-cell power
 ======================
 

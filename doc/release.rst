@@ -6,14 +6,124 @@
 snowdrift-smp release notes
 =============================
 
-Release 1.1 fixes one fault of release 1.0 by a late change (ECO) on the
-release 1.0 top. The notes of release 1.0 follow those of 1.1 and are
-unchanged, but for the fault that 1.1 fixes.
+Release 1.2 lays the top out anew from release 1.1's function to cut its
+hold buffers. Release 1.1 fixed one fault of release 1.0 by a late change
+(ECO) on the release 1.0 top. The notes of releases 1.1 and 1.0 follow
+those of 1.2 and are unchanged, but where a later release changes what
+they describe. The repository carries no tags: each release is named by
+its commit.
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
-Release 1.1 is commit ``d57b20a`` of ``main``, tagged ``release-1.1``.
+Release 1.2 is not yet released. The top laid out anew is on ``main`` and
+its whole sign-off with ``--record`` is run 013 (``runs/013-hold.rst``,
+SIGNOFF PASS, on commit ``2f9234c``);
+the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout with an empty build folder, is still to be made, and with it the
+release commit.
+
+1.1 What changed and why
+------------------------
+
+Release 1.1's top held 8,286 hold buffers, 27% of its 30,740 placed cells.
+Run 012 classed them by the path each serves and found six causes: the
+input ports' budgets, whose reference register gets no credit for a clock
+path shared with the capture register, so that the 5% derates count on
+both whole clock paths (6,647 buffers on paths from input ports); registers clocked
+after the reference at the ports; a repair on the routed design that
+padded endpoints which met hold (4,408 buffers); clock trees tuned again
+after the clock tree stage's hold repair; margins above what the limits
+and flat timing need; and a repair cell of 12 ps at FF for shortfalls of
+up to 60 ps. Release 1.2 changes the top's layout scripts and constraints
+only:
+
+- The trees are balanced group by group at the midpoint of early and late
+  arrival, with SLVT delay buffers, and each within 20 ps. The registers
+  that take inputs through buffers get leaf buffers of their own, and a
+  register on a port path that lies over 12 ps ahead of its clock's mean is
+  delayed before its clock pin, at the tree stage and after routing.
+- The trees are not tuned again after the clock tree stage.
+- The port budgets count from one named register for each clock, near the
+  mean, instead of the pin nearest the mean, which moved between releases
+  1.0 and 1.1 with no path changed (specification,
+  section 9.2).
+- Hold is repaired to 5 ps on placement estimates, then on the routed
+  design by the project's own repair, endpoint by endpoint on the
+  extraction read back into each corner, to 12 ps. The kit's hold cells
+  (``HB1xp67`` to ``HB4xp67``) serve both repairs and no other step.
+
+The review of the plan (design review, section 8) found five faults,
+H1 to H5, each fixed before the first layout. The RTL, bench, slice,
+outline, pins, pin layers, pin order and power grid are release 1.1's: the
+slice's DEF and GDS are release 1.1's byte for byte, the top's LEF view is
+the same file, and the check ``release_pins`` compares every pin shape with
+release 1.1's.
+
+1.2 For chip integration
+------------------------
+
+The LEF is unchanged. The Liberty views change at the ports, since the
+clock tree and the hold repair behind each port are new, and the
+constraint files state the named reference registers. The port budgets are
+unchanged, and each file gives the named register's arrival at each corner
+in a comment, as it gave the mean arrival before.
+
+1.3 Figures
+-----------
+
+The figures of the top's new layout and its sign-off are in the README's
+table and in run 013, beside release 1.1's. Hold buffers, placed cells,
+cell area and the top's own power are below.
+
+The figures are listed below, release 1.1's from run 011 and release
+1.2's from run 013 and the own checks on its layout.
+
+============================================  ===================  ===================
+Figure                                        Release 1.1          Release 1.2
+============================================  ===================  ===================
+Hold buffers at the top                       8,286                2,259
+Placed cells of the top                       30,740               24,551
+Cell area of the top                          4,662.9 um2          4,149.5 um2
+Top's own power at full load                  9.11 mW              7.99 mW
+Top with the slices at full load              539.2 mW             538.1 mW
+Standard cells of the flat design, full load  238.4 mW             237.3 mW
+Idle and two of eight                         7.72%, 28.92%        7.88%, 29.11%
+Top setup and hold (FF)                       +29.1 ps, +10.3 ps   +40.0 ps, +7.6 ps
+Flat timing setup (SS) and hold (FF)          +9.51 ps, +8.69 ps   +33.73 ps, +7.55 ps
+Registers on port paths from the mean         29.7 ps              16.0 ps
+Static drop of the top, VDD and VSS           1.25%, 1.41%         1.25%, 1.41%
+============================================  ===================  ===================
+
+The idle and two-of-eight ratios rose by 0.16 and 0.19 points because full
+load fell by 1.1 mW while the clock trees, which idle power is mostly, are
+much the same.
+
+1.4 Open items
+--------------
+
+Run 013 passed with no item open. The release run is still to be made.
+The known limits and weaknesses are those that the README lists: the input
+ports still pay the derates on their whole clock paths (1,857 of the 2,259
+hold buffers), the named reference registers must be named again if a
+later tree moves the mean more than 5 ps from them, sign-off's extraction
+reads hold 4.4 ps below the layout's, the slice keeps its 9,994 hold
+buffers, and release 1.1's open items stand (the bench's length, the three
+TAP edits and busy after ``trst_n``, the surviving mutants, the benches'
+exit status, DRC on the drawn windows, the banks' typical-only Liberty).
+
+1.5 Rebuilding
+--------------
+
+``make signoff`` builds the release 1.1 slice and the release 1.2 top from
+RTL to GDS, the hand-off views, and signs both off. Releases 1.0 and 1.1
+are rebuilt from their commits, ``2b84a33`` and ``d57b20a``, each with its
+own ``make signoff`` in a clean checkout of that commit.
+
+2. Release 1.1
+==============
+
+Release 1.1 is commit ``d57b20a`` of ``main``.
 From a clean checkout of the release commit with an empty build folder,
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt the release 1.0 slice and
 top and the ECO'd top, and the whole sign-off of the slice and of the
@@ -23,7 +133,7 @@ commits that follow the release commit, and change nothing that the build
 or sign-off reads. The figures below come from run 011 unless a row names
 another run.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 In release 1.0 a ``trst_n`` pulse between two ``tck`` edges cleared the
@@ -49,7 +159,7 @@ E4 to E7). The review of the change is section 7 of the review document.
 Nothing else changed: the slice, the other top logic, the constraints and
 every port and pin are those of release 1.0.
 
-1.2 The ECO
+2.2 The ECO
 -----------
 
 ``rtl/``, ``tb/`` and the layout scripts stay as release 1.0 has them, so
@@ -80,7 +190,7 @@ Ports, pins, pin order, outline, placement and clock tree are those of
 release 1.0. The run record of run 010 names the rerouted nets and shows
 them before and after.
 
-1.3 What was run
+2.3 What was run
 ----------------
 
 The top bench's ``resets_min`` run now sweeps ``trst_n`` across a TAP ring
@@ -99,7 +209,7 @@ the release run as the ECO's start, but not signed off again; its run 009
 stands. The project's simulator ran the twelve top runs on the patched RTL
 for run 010, outside make, and not again for run 011.
 
-1.4 Figures
+2.4 Figures
 -----------
 
 The release 1.1 column comes from run 011, the release run, whose figures
@@ -134,7 +244,7 @@ about 2 ps with no path changed: the clock pin that the ports' budgets are
 referenced to, the one nearest the mean arrival, is another flop in each
 release (run 011 gives both).
 
-1.5 Open items
+2.5 Open items
 --------------
 
 No sign-off item is open. The weaknesses below stay listed.
@@ -167,27 +277,27 @@ No sign-off item is open. The weaknesses below stay listed.
   flat timing, moved between the release 1.0 and 1.1 timings was not
   traced (run 011).
 
-1.6 Rebuilding
+2.6 Rebuilding
 --------------
 
-``make signoff`` builds the release 1.0 slice and top from RTL to GDS as
-before, then the ECO (``make eco_sources eco_synth eco_layout eco_gds``),
-and signs off the slice and the ECO'd top. The release 1.0 top's final
+At commit ``d57b20a``, ``make signoff`` builds the release 1.0 slice and
+top from RTL to GDS as before, then the ECO (``make eco_sources eco_synth
+eco_layout eco_gds``), and signs off the slice and the ECO'd top. The release 1.0 top's final
 database, ``build/smp_top/9_final.odb``, is the ECO's start, so every build
 makes it; ``signoff/smp_top.toml`` still describes it. ``make handoff`` and
 ``views/`` come from the ECO'd top.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-Release 1.0 is commit ``2b84a33`` of ``main``, tagged ``release-1.0``. It
+Release 1.0 is commit ``2b84a33`` of ``main``. It
 holds the sampler top ``smp_top`` with its eight ``smp_slice`` blocks, from
 RTL to GDS on ASAP7 at 1.0 GHz at the slow corner, with the views that chip
 integration reads. Both levels are signed off: from a clean
 checkout of the release commit, the whole sign-off of each level passed
 under the release bars (run 009), and so did the project's own checks.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release commit holds the sources that build both levels and the
@@ -219,7 +329,7 @@ Item                     Content
                          and drop, and review findings
 =======================  ===================================================
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff`` writes the hand-off of both levels into
@@ -232,7 +342,7 @@ top's sign-off run holds them equal to the ones just built. In the
 release run the manifest gave commit ``2b84a33`` with a clean tree. The
 integration notes describe every file.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 Every figure below comes from run 009, the release runs on commit
@@ -273,7 +383,7 @@ Mutants caught, top                         26 of 30, 14 of 20          28, 19
 The top's routed cells include 8,286 hold buffers. The slices count at the
 power of the slice's own run (66.3 mW each, banks included).
 
-2.4 Known limits
+3.4 Known limits
 ----------------
 
 The limits below hold for every figure of this release.
@@ -300,7 +410,7 @@ The limits below hold for every figure of this release.
   ``-through`` or ``-to`` point (the reset bounds and the bounds on the
   crossings between clocks). The committed constraints hold them.
 
-2.5 Open items
+3.5 Open items
 --------------
 
 No sign-off item is open. The weaknesses below stay listed, each with its
@@ -324,7 +434,7 @@ reason.
   ``BENCH FAIL``, so the simulator's exit status is 0 either way. Every
   script of the project judges a run by its ``BENCH PASS`` line.
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
 From a clean checkout of the release commit, with the tools named in the

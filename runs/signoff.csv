@@ -29,19 +29,20 @@ smp_top,bench_idle_from_ns,2402
 smp_top,bench_idle_to_ns,4402
 smp_top,bench_refill_rate_milli,920
 smp_top,bench_steady_rate_milli,1000
-smp_top,cell_area_um2,4662.65
+smp_top,cell_area_um2,4149.45
 smp_top,core_area_um2,312680
 smp_top,die_area_um2,318553
-smp_top,excepted_endpoints,3394
+smp_top,excepted_endpoints,3070
 smp_top,exceptions,53
-smp_top,hold_slack_ns,0.010096
+smp_top,hold_slack_ns,0.007571
 smp_top,max_delays_ns,11
+smp_top,own_power_mw,7.98921
 smp_top,period_ns,1
-smp_top,power_mw,538.796
-smp_top,setup_slack_ns,0.02912
-smp_top,synth_cells,12172
-smp_top,timed_endpoints,58703
-smp_top,wire_length_um,710779
+smp_top,power_mw,538.105
+smp_top,setup_slack_ns,0.040049
+smp_top,synth_cells,12144
+smp_top,timed_endpoints,58541
+smp_top,wire_length_um,687188
 smp_top_eco,bench_bus_latency_cycles,10
 smp_top_eco,bench_busy_from_ns,1059
 smp_top_eco,bench_busy_to_ns,4059
