@@ -264,6 +264,13 @@ H5    The routed repair's 8 ps aim left 5.1 ps at FF     medium    the routed re
       fell under 8 ps
 ====  =================================================  ========  =====================================================  ===================================
 
+H1 gave sign-off's limit for the registers on port paths as 30 ps. The
+``clocks`` check of runs 013 and 014 holds them within 5% of the period, 50
+ps for the core clock in ``func`` and ``bist``, so the two registers at
+36.4 ps would have passed it. The fix stands for what it saves: a launch
+register ahead of the mean takes as much from its output's hold budget,
+and the specification keeps 30 ps as the layout's aim (section 11.1).
+
 The reviewer also saw that in shift mode OpenROAD's timer, run outside
 sign-off with sign-off's case values, timed no path to or from a port,
 where the layout's timer does. That was not followed further; the

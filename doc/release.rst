@@ -16,12 +16,15 @@ its commit.
 1. Release 1.2
 ==============
 
-Release 1.2 is not yet released. The top laid out anew is on ``main`` and
-its whole sign-off with ``--record`` is run 013 (``runs/013-hold.rst``,
-SIGNOFF PASS, on commit ``2f9234c``);
-the release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout with an empty build folder, is still to be made, and with it the
-release commit.
+Release 1.2 is commit ``35a3d71`` of ``main``. From a clean checkout of
+the release commit with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release THREADS=4`` rebuilt the release 1.1 slice and the
+release 1.2 top from RTL to GDS, and the whole sign-off of the slice and of
+the top passed under the release bars, as did the project's own checks
+(run 014). Both layouts are the ones that the top's first whole sign-off
+with ``--record`` passed (run 013), byte for byte. These notes and the run
+record of run 014 were added in the commits that follow the release
+commit, and change nothing that the build or sign-off reads.
 
 1.1 What changed and why
 ------------------------
@@ -35,8 +38,26 @@ after the reference at the ports; a repair on the routed design that
 padded endpoints which met hold (4,408 buffers); clock trees tuned again
 after the clock tree stage's hold repair; margins above what the limits
 and flat timing need; and a repair cell of 12 ps at FF for shortfalls of
-up to 60 ps. Release 1.2 changes the top's layout scripts and constraints
-only:
+up to 60 ps. The cause table in short (run 012 for release 1.1, run 013
+for release 1.2; ``make hold_classes``; skew and OCV are release 1.1's
+class means at FF in ps, capture clock less launch clock and what the 5%
+derates add):
+
+======================  ===========  =========  ===========  ======================================
+Class                   Release 1.1  Skew, OCV  Release 1.2  Release 1.1's causes (run 012)
+======================  ===========  =========  ===========  ======================================
+bus entry               2,440        28, 32     639          port derates, late capture, routed aim
+bus exit                323          166, 25    1            routed repair's 15 ps aim
+AXI beats               2,129        13, 31     640          port derates, routed aim
+requests and results    2,281        -122, 24   558          slice pins' checks, port derates
+ring, TAP and BIST      13           10, 21     5            routed repair's aim
+scan                    921          14, 30     325          routed repair's aim
+clocked outputs         10           -13, 32    0            output reserve, routed aim
+other                   169          31, 30     91           skew, routed repair's aim
+total                   8,286                   2,259
+======================  ===========  =========  ===========  ======================================
+
+Release 1.2 changes the top's layout scripts and constraints only:
 
 - The trees are balanced group by group at the midpoint of early and late
   arrival, with SLVT delay buffers, and each within 20 ps. The registers
@@ -72,12 +93,9 @@ in a comment, as it gave the mean arrival before.
 1.3 Figures
 -----------
 
-The figures of the top's new layout and its sign-off are in the README's
-table and in run 013, beside release 1.1's. Hold buffers, placed cells,
-cell area and the top's own power are below.
-
-The figures are listed below, release 1.1's from run 011 and release
-1.2's from run 013 and the own checks on its layout.
+The figures of release 1.2 come from its release run (run 014), release
+1.1's from run 011; the flat design's power and flat timing are the own
+checks of each run.
 
 ============================================  ===================  ===================
 Figure                                        Release 1.1          Release 1.2
@@ -99,20 +117,41 @@ The idle and two-of-eight ratios rose by 0.16 and 0.19 points because full
 load fell by 1.1 mW while the clock trees, which idle power is mostly, are
 much the same.
 
-1.4 Open items
+1.4 What was run
+----------------
+
+- Run 012 classed release 1.1's hold buffers on run 011's rebuild of it,
+  and judged the trials of the plan at the clock tree stage and on the
+  routed design (scratch builds, not sign-off runs).
+- Run 013 built the new top and ran its whole sign-off with ``--record``
+  (SIGNOFF PASS), the own checks on its layout, ``make hold_classes`` for
+  the classes before and after, and the pictures of the top and its clock
+  wiring.
+- Run 014, the release run: both levels from RTL to GDS in a clean clone
+  of ``35a3d71``, the hand-off views, the whole sign-off of the slice
+  (SIGNOFF PASS, 29 checks) and of the top (SIGNOFF PASS, 31 checks) under
+  the release bars, and ``make own_checks``. It took 3 h 54 min.
+- Not run again: the twelve top bench runs in the project's simulator
+  (sign-off's bench ran them), the slice's hold classes (run 012, for the
+  record), and DRC outside the windows that sign-off draws.
+
+1.5 Open items
 --------------
 
-Run 013 passed with no item open. The release run is still to be made.
-The known limits and weaknesses are those that the README lists: the input
-ports still pay the derates on their whole clock paths (1,857 of the 2,259
-hold buffers), the named reference registers must be named again if a
-later tree moves the mean more than 5 ps from them, sign-off's extraction
-reads hold 4.4 ps below the layout's, the slice keeps its 9,994 hold
-buffers, and release 1.1's open items stand (the bench's length, the three
-TAP edits and busy after ``trst_n``, the surviving mutants, the benches'
-exit status, DRC on the drawn windows, the banks' typical-only Liberty).
+No sign-off item of run 014 is open. The known limits and weaknesses are
+those that the README lists: the input ports still pay the derates on
+their whole clock paths (1,857 of the 2,259 hold buffers), the named
+reference registers must be named again if a later tree moves the mean
+more than 5 ps from them, sign-off's extraction reads hold 4.4 ps below
+the layout's, the slice keeps its 9,994 hold buffers, and release 1.1's
+open items stand (the bench's length, the three TAP edits and busy after
+``trst_n``, the surviving mutants, the benches' exit status, DRC on the
+drawn windows, the banks' typical-only Liberty). The review's finding H1
+gave sign-off's limit for registers on port paths as 30 ps; sign-off holds
+them within 50 ps at the core clock (design review, section 8), and 30 ps
+stays the layout's aim.
 
-1.5 Rebuilding
+1.6 Rebuilding
 --------------
 
 ``make signoff`` builds the release 1.1 slice and the release 1.2 top from

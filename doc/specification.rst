@@ -1490,9 +1490,10 @@ earliest and latest insertion delay of their timing view. The delay
 buffers share the threshold of the trees' buffers and of the slices' trees,
 so that a balance made at SS holds at FF.
 
-Sign-off holds every register on a port path within 30 ps of its clock's
-mean arrival. Registers on port paths are those that a timed port reaches,
-or that reach one, through logic alone. The tree stage delays each of them
+Sign-off holds every register on a port path, at every corner, within 5%
+of its clock's period of that clock's mean arrival: 50 ps for the core
+clock. The layout aims at 30 ps. Registers on port paths are those that a
+timed port reaches, or that reach one, through logic alone. The tree stage delays each of them
 that lies more than 12 ps ahead of the mean at SS by delay buffers right
 before its clock pin, one chain for all such registers of one clock net;
 the routed repair stage does the same again, since routing moved the bus

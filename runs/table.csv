@@ -30,3 +30,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 011a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,011-release.rst
 011b,smp_top_eco,release,0.0291,0.0,0.0103,-,0,4662.9,30740,011-release.rst
 013,smp_top,signoff,0.0400,0.0,0.0076,-,0,4149.5,24551,013-hold.rst
+014a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,014-release.rst
+014b,smp_top,release,0.0400,0.0,0.0076,-,0,4149.5,24551,014-release.rst

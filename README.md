@@ -24,47 +24,49 @@ summarized in `doc/power.rst`, the notes for chip integration are
 
 ## Status
 
-**Release 1.1 is commit `d57b20a`, and both levels are signed off under the
-release bars (run 011, `runs/011-release.rst`). Release 1.0 is commit
-`2b84a33` (run 009). The repository carries no tags: each release is named
-by its commit.**
+**Release 1.2 is commit `35a3d71`, and both levels are signed off under the
+release bars (run 014, `runs/014-release.rst`). Release 1.1 is commit
+`d57b20a` (run 011), release 1.0 is commit `2b84a33` (run 009). The
+repository carries no tags: each release is named by its commit.**
 
-Release 1.2 is in progress on `main`. It lays the top out anew from release
-1.1's function, with the slice, outline, pins and power grid of release
-1.1, to cut the top's hold buffers at their causes (run 012,
-`runs/012-hold-causes.rst`): a new clock tree balance, port budgets
-counted from named registers, no tree tuning after the clock tree stage,
-the kit's hold cells, and a hold repair of the project's own on the routed
-design. The plan was reviewed before its first layout (section 8 of
-`doc/design_review.rst`). The top's whole sign-off with `--record` is run
-013 (`runs/013-hold.rst`), on commit `2f9234c`:
+Release 1.2 lays the top out anew from release 1.1's function, with the
+slice, outline, pins and power grid of release 1.1, to cut the top's hold
+buffers at their causes (run 012, `runs/012-hold-causes.rst`): a new clock
+tree balance, port budgets counted from named registers, no tree tuning
+after the clock tree stage, the kit's hold cells, and a hold repair of the
+project's own on the routed design. The plan was reviewed before its first
+layout (section 8 of `doc/design_review.rst`); run 013 is the first layout
+and its whole sign-off with `--record`. Run 014, the release run, is `make
+signoff SIGNOFF_FLAGS=--release THREADS=4` in a clean clone of `35a3d71`
+with an empty build folder. It rebuilt both levels to run 013's DEFs and
+GDS (the slice's are release 1.1's), and ended with exit status 0 after
+3 h 54 min:
 
-- smp_top (`signoff/smp_top.toml`): **SIGNOFF PASS**, 30 checks passed and
-  4 with nothing to judge (no frozen table, no antenna rules in the kit, no
-  listed fault, record written), with its goals against release 1.1
-  (placed cells, cell area, own power, hold of 5 ps at FF in every mode)
-  and the slice's verdict of run 011 (same GDS and RTL).
-- Own checks on its layout: targets, flat timing, power figures, scan shift
-  and four-state simulations all pass, and each case built to fail one
-  fails it (run 013; the layout checks from the clean-clone CI run of
-  `5be063a`, flat timing and power on the `--only timing` run's
-  extraction of the same layout).
-- Hold buffers at the top: **2,259**, against 8,286 in release 1.1
-  (`make targets_top`, limit 4,100).
+- smp_slice (`signoff/smp_slice.toml`): **SIGNOFF PASS**, 29 checks passed
+  and 5 with nothing to judge (no frozen table or rebuilt view, no antenna
+  rules in the kit, no hardened block below it, no listed fault).
+- smp_top (`signoff/smp_top.toml`): **SIGNOFF PASS**, 31 checks passed and
+  3 with nothing to judge (no frozen table, no antenna rules, no listed
+  fault), with this run's slice verdict and its goals against release 1.1
+  (placed cells, cell area, own power, hold of 5 ps at FF in every mode).
+- Own checks (`make own_checks` in the same run): targets, scan shift and
+  four-state simulations, flat timing, power figures and GDS cases all
+  pass, and each case built to fail one fails it.
+- Hold buffers at the top: **2,259**, against 8,286 in release 1.1; the
+  top's own power at full load 7.99 mW against 9.11 mW.
 
-The release run of release 1.2, `make signoff SIGNOFF_FLAGS=--release` at
-both levels from a clean checkout with an empty build folder, is still to
-be made, so release 1.2 has no release commit yet. Releases 1.0 and 1.1 are
-rebuilt from their commits: in a clean checkout of `2b84a33` or `d57b20a`,
-`make signoff` builds and signs off that release as its run record says.
+Releases 1.0 and 1.1 are rebuilt from their commits: in a clean checkout
+of `2b84a33` or `d57b20a`, `make signoff` builds and signs off that release
+as its run record says.
 
 **RTL freeze:** the RTL was frozen at commit `6c5af76`; since then it
 changed only where a report asked for it, each change named in its commit.
 Release 1.1's change to the TAP, first a patch applied to a copy, is part of
-`rtl/` since commit `c04042a`. The slice rows below come from the release
-run of release 1.1 (run 011), whose slice release 1.2 keeps byte for byte;
-the top rows come from run 013, with release 1.1's figure beside them; the
-rows that only a bench or an own check gives name it.
+`rtl/` since commit `c04042a`. Every row below comes from the release run
+of release 1.2 (run 014, commit `35a3d71`), with release 1.1's figure
+beside the top's where it changed; the rows that only a bench or an own
+check gives name it. The slice, kept byte for byte from release 1.1, gave
+release 1.1's figures again.
 
 The banks have the kit's typical-only Liberty, so every path through a bank
 is an estimate, and so is their power, which sign-off takes from that
@@ -73,46 +75,41 @@ Liberty (2.82 mW a bank with its clock running, more than the requirement's
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 011 slice, 013 top, sign-off bench |
-| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 011 slice, 013 top, sign-off bench |
-| Sample latency without refill writes | 22 cycles or less | 14 | 011, slice sign-off bench |
-| Frame-store bus latency | exactly 10 | 10 | 013, top sign-off bench |
-| Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 011, slice sign-off |
-| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold 5 ps at FF (release 1.2 goal) | +40.0 ps, +7.6 ps (release 1.1: +29.1 ps, +10.3 ps) | 013, top sign-off |
-| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +33.73 ps (SS), hold +7.55 ps (FF) (release 1.1: +9.51, +8.69) | 013, `make flat_timing` |
-| Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 011 |
-| Top outline, pins and pin order | release 1.1's; 318,560 um2 frozen | 1064.826 x 299.160 um = 318,553 um2; 2,416 pin shapes as release 1.1's | 013, `release_pins` |
-| Top's hold buffers | 4,100 or fewer (half of release 1.1's) | 2,259 (release 1.1: 8,286) | 013, `make targets_top` |
-| Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed and routed without taps and fill | 011 |
-| Top's own cells | estimate 14,000, ceiling 28,000; below release 1.1's (goal) | 12,144 synthesized, 24,551 placed and routed without taps and fill (release 1.1: 30,740) | 013 |
-| Top's cell area | below release 1.1's (goal) | 4,149.5 um2 (release 1.1: 4,662.9 um2) | 013 |
-| SLVT share of cells | 28% or less | 5.2% slice, 6.4% top | 011 slice, 013 top, `make targets_*` |
-| Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 011, `make targets_slice` |
-| Channels between slices | 12 um, no cells | 10.854 um, none | 013, `make targets_top` |
-| Clock slew at every clock pin | 80 ps | 67.7 ps slice (011), 70.7 ps top (013) at SS | `make targets_*` |
-| Registers on port paths | within 30 ps of the mean | 16.0 ps (release 1.1: 29.7 ps) | 013, top sign-off `clocks` |
-| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 011 slice, 013 top |
-| Full-load power | for the record; the top's own below release 1.1's (goal) | slice 66.3 mW; top 538.1 mW with the slices (7.99 mW its own cells; release 1.1: 9.11 mW); standard cells of the flat design 237.3 mW (release 1.1: 238.4 mW) | 011 slice, 013 top, `make power_figures` |
-| Idle and two-of-eight power | 15% and 40% of full load | 7.88% and 29.11% of 237.3 mW (release 1.1: 7.72% and 28.92% of 238.4 mW) | 013, `make power_figures` |
-| Line and branch coverage | 90% | slice 100%, 99.6%; top 100%, 100% (items excluded with reasons) | 011 slice, 013 top |
-| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top 28 and 19 (3 survivors at each level that no port shows) | 011 slice, 013 top |
+| Steady rate, samples per 1,000 cycles | 1000 | 1000 (slice and top) | 014, sign-off bench |
+| Rate with a rebuild every 1,024 samples | 800 or more | 920 (slice), 920 (lowest slice at the top) | 014, sign-off bench |
+| Sample latency without refill writes | 22 cycles or less | 14 | 014, slice sign-off bench |
+| Frame-store bus latency | exactly 10 | 10 | 014, top sign-off bench |
+| Slice setup and hold, every mode and corner | 0 ps; hold margin 5 ps at FF | +31.0 ps, +13.9 ps | 014, slice sign-off |
+| Top setup and hold, every mode and corner (slices by their views) | 0 ps; hold 5 ps at FF (release 1.2 goal) | +40.0 ps, +7.6 ps (release 1.1: +29.1 ps, +10.3 ps) | 014, top sign-off |
+| Flat timing, every endpoint, every mode at SS and FF | 0 ps; hold margin 5 ps at FF | setup +33.73 ps (SS), hold +7.55 ps (FF) (release 1.1: +9.51, +8.69) | 014, `make flat_timing` |
+| Slice outline (frozen) | 31,250 um2 | 120.042 x 260.280 um = 31,245 um2 | 014 |
+| Top outline, pins and pin order | release 1.1's; 318,560 um2 frozen | 1064.826 x 299.160 um = 318,553 um2; 2,416 pin shapes as release 1.1's | 014, `release_pins` |
+| Top's hold buffers | 4,100 or fewer (half of release 1.1's) | 2,259 (release 1.1: 8,286) | 014, `make targets_top` |
+| Slice cells | estimate 27,000, ceiling 54,000 | 44,716 synthesized, 61,032 placed and routed without taps and fill | 014 |
+| Top's own cells | estimate 14,000, ceiling 28,000; below release 1.1's (goal) | 12,144 synthesized, 24,551 placed and routed without taps and fill (release 1.1: 30,740) | 014 |
+| Top's cell area | below release 1.1's (goal) | 4,149.5 um2 (release 1.1: 4,662.9 um2) | 014 |
+| SLVT share of cells | 28% or less | 5.2% slice, 6.4% top | 014, `make targets_*` |
+| Slice utilization outside the banks | 50% (45 to 55%) | 47.5% routed | 014, `make targets_slice` |
+| Channels between slices | 12 um, no cells | 10.854 um, none | 014, `make targets_top` |
+| Clock slew at every clock pin | 80 ps | 67.7 ps slice, 71.0 ps top, at SS on sign-off's extraction | 014, `make targets_*` |
+| Registers on port paths | within 50 ps of the mean (sign-off: 5% of the period); the specification aims at 30 ps | 16.0 ps (release 1.1: 29.7 ps) | 014, top sign-off `clocks` |
+| Static IR drop at full load | 0.5% slice, 1.9% top | slice 0.21% VDD, 0.26% VSS; top 1.25% VDD, 1.41% VSS | 014 |
+| Full-load power | for the record; the top's own below release 1.1's (goal) | slice 66.3 mW; top 538.1 mW with the slices (7.99 mW its own cells; release 1.1: 9.11 mW); standard cells of the flat design 237.3 mW (release 1.1: 238.4 mW) | 014, `make power_figures` |
+| Idle and two-of-eight power | 15% and 40% of full load | 7.88% and 29.11% of 237.3 mW (release 1.1: 7.72% and 28.92% of 238.4 mW) | 014, `make power_figures` |
+| Line and branch coverage | 90% | slice 100%, 99.6%; top 100%, 100% (items excluded with reasons) | 014 |
+| Mutants caught | 26 of 30, 14 of 20 | slice 30 and 17; top 28 and 19 (3 survivors at each level that no port shows) | 014 |
 
 ## Open items
 
-No sign-off item of run 013 is open, and there is no `signoff/pending`.
+No sign-off item of run 014 is open, and there is no `signoff/pending`.
 The points below are known limits and weaknesses, each with its reason; the
 release notes list them too.
 
-- The release run of release 1.2, from a clean checkout under the release
-  bars at both levels, is still to be made. Until then release 1.2 has no
-  release commit, and the top's run reads the slice's verdict of run 011
-  (same GDS and RTL; the slice's configuration has changed since only in
-  two crossing reasons).
 - The top's input ports still pay the 5% derates on their whole clock
   paths, since the budget's reference register shares no clock path with
   the capture register that the timer credits: 1,857 of the 2,259 hold
-  buffers sit on paths from input ports (run 013). The 0 ps minimum budget
-  from the mean is the specification's limit.
+  buffers sit on paths from input ports (runs 013 and 014). The 0 ps
+  minimum budget from the mean is the specification's limit.
 - The port budgets count from named registers. A later change of the tree
   can move the mean away from them; the routed repair stage fails beyond
   5 ps, and the constraints must then name another register.
@@ -121,7 +118,7 @@ release notes list them too.
 - The slice's own 9,994 hold buffers, 8,232 of them on scan paths, are
   those of release 1.1; this release does not change the slice (run 012
   classes them).
-- The top bench's runs take 72 s in sign-off's bench (run 013), over the
+- The top bench's runs take 70 s in sign-off's bench (run 014), over the
   40 s that sign-off suggests: `axi_errors` needs 65,560 cycles for the
   counter carries, and `resets_min` 22 s for the `trst_n` sweep.
 - Three edits of the TAP logic that release 1.1 changed survive the bench,
