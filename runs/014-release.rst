@@ -198,6 +198,10 @@ Continuous integration
 
 The continuous-integration run of ``35a3d71`` (``.ci/run`` on a clean
 checkout, empty home folder) passed in 27 min 53 s, before this release run.
+A clean clone of ``cf521e9`` (this record, the README and the release
+notes) passed ``.ci/run`` with an empty home folder in 27 min 57 s, after
+the release run, and rebuilt both levels to the DEFs above
+(``49dd7933...`` and ``fd2d3463...``).
 
 Not run
 =======
