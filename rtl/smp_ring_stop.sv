@@ -205,9 +205,17 @@ module smp_ring_stop (
   // Request fields stay still from the edge before regs_req rises to the
   // edge that drops it, as the crossing to clk assumes. From a random start
   // the synchronized reset is itself random for two edges, so the check
-  // waits 100 ns, past every bench's first reset.
+  // waits for the first edge that resets the stop.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge ring_clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   ap_ring_request_stable: assert property (
-    @(posedge ring_clk) disable iff (!rst_n || $time < 100) (regs_req || $past(regs_req)) |-> $stable(request))
+    @(posedge ring_clk) disable iff (!rst_n || !reset_seen) (regs_req || $past(regs_req)) |-> $stable(request))
     else $error("ring stop request fields changed while regs_req was raised");
+`endif
 
 endmodule

@@ -208,10 +208,18 @@ module smp_slice_regs (
 
   // The response stays still while ring_ack is raised, as the crossing to
   // ring_clk assumes. From a random start the synchronized reset is itself
-  // random for two edges, so the check waits 100 ns, past every bench's
-  // first reset.
+  // random for two edges, so the check waits for the first edge that resets
+  // the registers.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
   ap_ring_response_stable: assert property (
-    @(posedge clk) disable iff (!rst_n || $time < 100) ring_ack |=> $stable(ring_err) && $stable(ring_rdata))
+    @(posedge clk) disable iff (!rst_n || !reset_seen) ring_ack |=> $stable(ring_err) && $stable(ring_rdata))
     else $error("register response changed while ring_ack was raised");
+`endif
 
 endmodule
