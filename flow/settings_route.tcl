@@ -19,7 +19,7 @@ set bank_clock_buffer BUFx8_ASAP7_75t_SL
 # 1% of the period.
 set area_per_period  20
 
-# Hold aims 10 ps past the clock: flat timing reads hold inside a block a
+# Hold aims 15 ps past the clock: flat timing reads hold inside a block a
 # few ps worse than the block alone.
 set hold_margin      15
 

@@ -38,8 +38,9 @@ set clock_entry_inputs  {fsw_in_* axi_r* axi_arready res_ready* req_*}
 
 set cts_buffers      {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root         BUFx12f_ASAP7_75t_SL
-# Registers on port paths must lie within 30 ps of their clock's mean at
-# sign-off, so a tree's own skew stays well under that.
+# The layout holds registers on port paths within 30 ps of their clock's
+# mean (sign-off allows 5% of the period, 50 ps), so a tree's own skew stays
+# well under that.
 set cts_max_skew     20
 set cts_buffer_distance 60
 
@@ -95,8 +96,9 @@ set hold_rounds      3
 # Ports without a budget of their own: clocks, resets and test modes
 set unbudgeted_ports {clk ring_clk tck rst_n fsw_rst_n ring_rst_n trst_n test_mode scan_en}
 # Registers on port paths stay within this distance of their clock's mean
-# arrival, in ps: sign-off allows 30, and its mean reads up to 8 ps later
-# than the layout's. The named reference registers stay within the second.
+# arrival, in ps. The layout aims at 30 (sign-off allows 50), and sign-off's
+# mean reads up to 8 ps later than the layout's. The named reference
+# registers stay within the second.
 set port_register_window  22.0
 set port_reference_window 5.0
 # The tree stage, and the routed stage again, delay registers on port paths

@@ -32,7 +32,8 @@ module smp_req_port (
   // Ready comes from registers: the queue's full flag, the hold and the
   // local copy of the BIST select. The hold is registered here because the
   // port budgets leave no room for a path from the hold input to req_ready,
-  // so requests are refused from the first edge after the hold rises.
+  // so one more request is taken at the first edge after the hold rises and
+  // requests are refused from the second.
   always_ff @(posedge clk) begin
     if (!rst_n)
       ready_q <= 1'b0;
