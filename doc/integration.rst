@@ -290,7 +290,9 @@ Only one outside request is served at a time. A second request to the block
 that arrives before the first has been answered gets an immediate response
 with ``err`` = 1, in its own slot. A response leaves in the first cycle in
 which no packet arrives at ``ring_in``, so the ring master of the chip must
-leave an empty cycle for it. Inside the block the ``stop`` field selects a
+leave an empty cycle for it. ``ring_in`` must carry no packet while
+``ring_rst_n`` is asserted and until the fourth rising ``ring_clk`` edge
+after it rises. Inside the block the ``stop`` field selects a
 slice (0 to 7) or the spine (8). The packet format and the registers are in
 the interface document, sections "Register ring" and "Registers".
 
@@ -350,7 +352,10 @@ The tester drives the chains as below.
    ``scan_en`` over that period.
 
 The shift is timed at 100 MHz in the shift mode. Capture has no timed mode
-of its own. The scan shift simulation of the final netlists flushes every
+of its own. In capture, pulse ``clk`` and ``ring_clk`` in separate capture
+cycles, or mask the flops that take data from the other clock, because the
+paths between the two clocks are timed for hold in no mode. The scan shift
+simulation of the final netlists flushes every
 chain end to end.
 
 10. BIST and TAP

@@ -245,7 +245,7 @@ slice passes responses on unchanged. Registers are in section 9.
 =================
 
 The BIST controller drives these slice ports on ``clk``. ``bist_hold`` makes
-the slice refuse requests, from the first rising edge after it rises, while
+the slice refuse requests from the second rising edge after it rises, while
 work in flight completes. ``bist_drained`` is
 1 when the slice holds no request, queued sample, result or build, and has no
 burst outstanding. ``bist_sel`` may rise only while ``bist_drained`` is 1; the
@@ -271,10 +271,16 @@ Addr     Name            Access  Meaning
                                  1 BUILDING, 2 READY, 3 FAULT); bit 8 build
                                  running; bit 9 BIST select; bit 10 drained;
                                  bit 11 parity error seen (write 1 to clear)
-0x003    ``SAMPLES``     RO      samples completed, wrapping
-0x004    ``BUILDS``      RO      builds completed, wrapping
-0x005    ``STEALS``      RO      cycles a ready sample gave to refill writes
-0x008+s  ``SLOT_ADDR``   RO      slot ``s``: tile address bits 39:10 in 29:0
+0x003    ``SAMPLES``     RO      samples completed, wrapping; 0 after a core
+                                 reset
+0x004    ``BUILDS``      RO      builds completed, wrapping; 0 after a core
+                                 reset
+0x005    ``STEALS``      RO      cycles a ready sample gave to refill writes;
+                                 0 after a core reset
+0x008+s  ``SLOT_ADDR``   RO      slot ``s``: tile address bits 39:10 in 29:0,
+                                 the address of the slot's last load, from the
+                                 cycle in which the load takes effect; 0 after
+                                 a core reset
 =======  ==============  ======  ===============================================
 
 The spine registers (``stop`` 8) are listed below.
@@ -286,18 +292,21 @@ Addr     Name            Access  Meaning
 0x001    ``STATUS``      RO/W1C  bit 0: a beat with no burst outstanding was
                                  dropped (write 1 to clear); bit 1 BIST
                                  running; bit 2 BIST done; bit 3 BIST failed
-0x002    ``DROPPED``     RO      beats dropped, wrapping
+0x002    ``DROPPED``     RO      beats dropped, wrapping; 0 after a core reset
 0x010+i  ``BIST_FAIL``   RO      bits 15:0 slice 2i, bits 31:16 slice 2i+1,
                                  one bit a bank
 =======  ==============  ======  ===============================================
+
+Bits that the tables do not list read as 0, and writes to them are ignored.
 
 10. TAP
 =======
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n``
 and five ``tck`` cycles with ``tms`` = 1 both reach Test-Logic-Reset, and
-``trst_n`` does so at once, with ``tck`` stopped. Instructions other than
-those below select BYPASS, since the block has no boundary cells of its own.
+``trst_n`` does so at once, with ``tck`` stopped. Capture-IR loads 0001.
+Instructions other than those below select BYPASS, since the block has no
+boundary cells of its own.
 
 ===========  ======  =====  ====================================================
 Instruction  Code    DR     Meaning
@@ -311,7 +320,7 @@ RING_ACCESS  0010    57     Update-DR sends bits 55:0 as a request packet on the
                             response packet
 BIST_ACCESS  0011    8      Update-DR with bit 0 = 1 starts a BIST run;
                             Capture-DR loads bit 0 running, bit 1 done,
-                            bit 2 failed
+                            bit 2 failed, bits 7:3 0
 BYPASS       1111    1      bypass
 ===========  ======  =====  ====================================================
 
@@ -347,7 +356,7 @@ A host (outside ring) and a TAP access         One access runs at a time, in arr
                                                same ``ring_clk`` cycle the outside ring goes first.
 A second outside request while one is pending  Answered with ``err`` = 1 without being run.
 A request to a slice stop that holds one       Answered at once with ``err`` = 1.
-BIST requested during traffic                  Requests are refused from the edge after
+BIST requested during traffic                  Requests are refused from the second edge after
                                                ``bist_hold`` rises; work in flight, builds and
                                                bursts complete; the march starts once every slice
                                                is drained; afterwards every slot is EMPTY.
@@ -404,6 +413,8 @@ least half a ``tck`` period before the first rising ``tck`` edge at which
 
 After each reset, the first transfer on a port of its domain is accepted at
 the fourth rising edge of that domain's clock after the release: for
-``rst_n`` on the request, tile and AXI ports, for ``fsw_rst_n`` on
-``fsw_in``, and for ``ring_rst_n`` on ``ring_in``. The TAP accepts TMS from
-the first rising ``tck`` edge after ``trst_n`` rises.
+``rst_n`` on the request, tile and AXI ports, and for ``fsw_rst_n`` on
+``fsw_in``. The ring has no back-pressure, so ``ring_in`` must carry no
+packet while ``ring_rst_n`` is asserted and until the fourth rising
+``ring_clk`` edge after it rises. The TAP accepts TMS from the first rising
+``tck`` edge after ``trst_n`` rises.

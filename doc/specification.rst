@@ -293,8 +293,9 @@ The rules are these.
 - A sample and a load to the same slot take effect in request order. A
   sample to one slot and a build of another proceed together.
 - During a burst the slice holds ``tile_r_ready`` low only while its write
-  queues cannot take the words of the next tile row, and it is 0 outside a
-  burst. It never depends on the result port or the result credits, so a
+  queues cannot take the words of the next tile row. It is 0 from the 32nd
+  beat of a burst until ``tile_ar_valid`` rises for the next fetch, and may
+  be 1 before that fetch's address transfer. It never depends on the result port or the result credits, so a
   stalled result port never blocks the shared read channel.
 
 4.1 Model checking
@@ -376,9 +377,11 @@ The models leave out the following.
 The models needed the decisions below, which the rules above do not fix.
 
 - A write queue is full when it cannot take every word that the next beat
-  adds to it. ``tile_r_ready`` is low during a burst exactly while some queue
-  is full in this sense, and the scheduler steals cycles on the same
-  condition.
+  adds to it. In the models ``tile_r_ready`` is low during a burst exactly
+  while some queue is full in this sense, and the scheduler steals cycles on
+  the same condition. This one condition stands for two in the design:
+  ``tile_r_ready`` follows section 3.3, and the steals follow the registered
+  ``wq_urgent`` (section 5.1).
 - A sample to an EMPTY or FAULT slot reads no bank, so it may issue in a write
   cycle. It takes a result credit and passes the same pipeline as a sample
   that reads the banks, so it never overtakes one.
@@ -539,9 +542,10 @@ a four-state simulation.
 ``FETCH_QUEUE_DEPTH`` counts the places of the queue, including the
 registered head. The queue's full flag is a register. While it is set, the
 request register and the footprint register hold their contents. ``req_ready``
-is the AND of a registered term (no BIST select), the inverse of the full
-flag, the inverse of ``bist_hold`` and the synchronized core reset, so it is 0
-in every cycle in which ``bist_hold`` is 1. A queue that was full refills one
+is the AND of a registered term (no BIST select and no ``bist_hold`` at the
+edge before), the inverse of the full flag and the synchronized core reset,
+so it is 0 from the first edge after ``bist_hold`` rises until the first edge
+after it falls. A queue that was full refills one
 cycle after its first pop and then runs at one sample per cycle, at any depth
 from 4 to 12.
 
@@ -645,10 +649,10 @@ Field            Value
 ``axi_arburst``  1 (INCR)
 ===============  ========================================
 
-A burst is outstanding from its address transfer until its last beat is
-accepted at the read port, and only then are beats with its ID admitted. A
-slice's next request is not accepted from its grant until that last beat, so
-a slice has at most one burst in flight.
+A burst is outstanding from the edge after its address transfer until its
+last beat is accepted at the read port, and only then are beats with its ID
+admitted. A slice's next request is not accepted from its grant until that
+last beat, so a slice has at most one burst in flight.
 
 6.2 Beat distribution
 ---------------------
@@ -726,7 +730,7 @@ Packet back from slice 7                       Outcome
 =============================================  ==================================
 a response                                     its ``err`` and data
 a request with ``stop`` 0 (sent as stop 8)     access to the spine registers
-a request with another ``stop`` (sent as 9+)   ``err`` = 1
+a request with another ``stop`` (sent as 9+)   ``err`` = 1, data 0
 =============================================  ==================================
 
 The spine registers (interface section 9) live in ``clk``. An access reaches
@@ -761,7 +765,9 @@ update that sends a packet until the response is held in the TAP and the ring
 master has closed the handshake. So a debugger polls with scans that carry the
 next packet (or a harmless read), and the scan that reads busy as 0 returns
 the response of the previous access and sends its own packet. The response is
-the last response packet, with ``resp`` = 1.
+the last response packet, with ``resp`` = 1. A TAP access's response, as an
+outside one, repeats the request's ``write``, ``block``, ``stop`` and
+``addr`` fields.
 
 A ``BIST_ACCESS`` update with bit 0 = 1 starts a run through a four-phase
 handshake to ``clk``, unless a run is in progress, in which case it is
@@ -1751,7 +1757,8 @@ Ring                    other stops' requests leave one cycle later with
                         response repeats ``write``, ``block`` and ``addr``
                         with ``stop`` 0, and carries data 0 on a write or
                         an error
-BIST                    ``req_ready`` is 0 while ``bist_hold`` is 1, and
+BIST                    ``req_ready`` is 0 from the first edge after
+                        ``bist_hold`` rises while it stays 1, and
                         ``bist_drained`` is never 1 with a result or a
                         burst outstanding
 ======================  ===================================================
