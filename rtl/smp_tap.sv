@@ -254,13 +254,15 @@ module smp_tap (
       tdo <= 1'b0;
   end
 
-  // The packet changes only on entering Update-DR with no request up, so it
-  // stays still while ring_req is raised, at the edge that raises it, and
-  // after trst_n cuts it, as the crossing to ring_clk assumes. The condition
-  // is taken at the edge that made the change, since a trst_n before the next
-  // edge moves the state to Test-Logic-Reset.
+  // The packet changes only on entering Update-DR of a scan that will send,
+  // with no request up, so it stays still while ring_req is raised, at the
+  // edge that raises it, and after trst_n cuts it, as the crossing to
+  // ring_clk assumes. The condition is taken at the edge that made the
+  // change, since a trst_n before the next edge moves the state to
+  // Test-Logic-Reset.
   ap_ring_request_stable: assert property (
-    @(posedge tck) !$stable(ring_packet) |-> $past((state == EXIT1_DR || state == EXIT2_DR) && tms && !ring_req))
+    @(posedge tck) !$stable(ring_packet) |->
+      $past((state == EXIT1_DR || state == EXIT2_DR) && tms && select_ring && ring_idle_captured && dr[56] && !ring_req))
     else $error("TAP ring packet changed other than on entering Update-DR with no request up");
 
 endmodule
