@@ -48,6 +48,25 @@ PICTURE = openroad -no_init -no_splash -exit
 ACTIVITY_BUILD = poppy verilate --binary --timing --trace-saif --trace-underscore --build-jobs $(THREADS)
 
 # ---------------------------------------------------------------------------
+# Benches with assertions from random starts (Poppy's Verilator interface)
+# ---------------------------------------------------------------------------
+# $(call bench_build,time unit,include folders,file list,folder) builds the
+# program bench in the folder, with every RTL file at the given unit
+bench_build = poppy verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
+  --x-initial unique --x-assign unique --build-jobs $(THREADS) \
+  --timescale $(1)/$(1) $(addprefix -I,$(2)) -f $(3) --Mdir $(4) -o bench
+
+# How the simulator starts a line on an error or a failed assertion
+BENCH_ERROR := %Error
+
+# Starts of their runs: random values from three seeds, then every bit at one
+BENCH_STARTS      := seed1 seed2 seed3 ones
+BENCH_START_seed1 := +verilator+rand+reset+2 +verilator+seed+1
+BENCH_START_seed2 := +verilator+rand+reset+2 +verilator+seed+2
+BENCH_START_seed3 := +verilator+rand+reset+2 +verilator+seed+3
+BENCH_START_ones  := +verilator+rand+reset+1
+
+# ---------------------------------------------------------------------------
 # Gate-level simulation: scan shift and four-state reset (Poppy)
 # ---------------------------------------------------------------------------
 # $(call gatesim,bench,file list) runs a netlist bench in four states from
