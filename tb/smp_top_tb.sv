@@ -1175,7 +1175,10 @@ module smp_top_tb;
       "reset_core":   test_reset_core();
       "reset_fsw":    test_reset_fsw();
       "reset_ring":   test_reset_ring();
-      "tap":          test_tap();
+      "tap": begin
+        test_tap();
+        test_trst_ring();
+      end
       "ring":         test_ring();
       "bist":         test_bist();
       "backpressure": test_backpressure();

@@ -10,7 +10,7 @@
       "reset_core":   return 60_000;
       "reset_fsw":    return 10_000;
       "reset_ring":   return 40_000;
-      "tap":          return 70_000;
+      "tap":          return 110_000;
       "ring":         return 70_000;
       "bist":         return 70_000;
       "backpressure": return 20_000;
@@ -1291,4 +1291,76 @@
     $display("FIGURE busy_to_ns %0d", longint'($realtime));
     gen_every = 0;
     drain(4000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // tap, continued: trst_n after the edge that enters Update-DR of a TAP
+  // ring write, with tck stopped low, at several delays
+  // ---------------------------------------------------------------------------
+  task automatic trst_after_ring_update(input int slice, input real delay_ns);
+    logic [55:0]  request;
+    logic [127:0] captured;
+    logic         bit_out;
+    logic         busy;
+    logic [55:0]  answer;
+
+    note($sformatf("trst_n %0.1f ns after tck stops, in the update of a write to slice %0d CONTROL", delay_ns,
+                   slice));
+    request = ring_request(1'b1, RING_BLOCK, 4'(slice), REG_CONTROL, 32'd0);
+    tap_ir(IR_RING_ACCESS);
+    tap_moves(16'b001, 3);
+    captured = '0;
+    for (int i = 0; i < 57; i++) begin
+      tap_clock(i == 56, i == 56 ? 1'b1 : request[i], bit_out);
+      captured[i] = bit_out;
+    end
+    if (captured[56] !== 1'b0)
+      fail("Capture-DR of the write read busy 1");
+
+    // The edge that leaves Exit1-DR loads the packet, and tck stops low
+    // after it
+    tms = 1'b1;
+    @(posedge tck);
+    tck_run = 1'b0;
+    @(negedge tck);
+    if (tap_state != TAP_UPDATE_DR)
+      fail($sformatf("bench TAP in %s where Update-DR was due", tap_state.name()));
+
+    #(delay_ns);
+    tap_trst(20.0);
+    #50;
+    tck_run = 1'b1;
+    tap_moves(16'b1, 1);
+    if (tap_state != TAP_RESET)
+      fail($sformatf("bench TAP in %s after trst_n and one TMS 1", tap_state.name()));
+    idcode_from_reset();
+
+    // No request was raised, so the ring side shows no access
+    tap_ir(IR_RING_ACCESS);
+    tap_ring_scan(1'b0, 56'd0, busy, answer);
+    if (busy !== 1'b0 || answer !== 56'd0)
+      fail($sformatf("first ring capture after trst_n read busy %b and %h, want 0 and 0", busy, answer));
+
+    // The write must not have reached the slice
+    ring_expect(1'b0, 4'(slice), REG_CONTROL, 32'd0, 1'b0, 32'd1, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic test_trst_ring();
+    real delays [4];
+    int  slices [4];
+
+    // clk runs at 16 ns to keep the run short, since the TAP scans take
+    // thousands of clk cycles and no access here waits on clk for long
+    clk_period = 16.0;
+    delays     = '{1.0, 7.5, 19.0, 30.0};
+    slices     = '{2, 5, 0, 7};
+    foreach (delays[i])
+      trst_after_ring_update(slices[i], delays[i]);
+
+    // The TAP ring path works again
+    note("TAP ring write after the resets");
+    tap_ring_expect(ring_request(1'b1, RING_BLOCK, 4'd5, REG_CONTROL, 32'd0), 1'b0, 32'd0);
+    ring_expect(1'b0, 4'd5, REG_CONTROL, 32'd0, 1'b0, 32'd0, 32'hFFFF_FFFF);
+    ring_expect(1'b1, 4'd5, REG_CONTROL, 32'd1, 1'b0, 32'd0, 32'd0);
+    clk_period = clk_nominal;
   endtask
