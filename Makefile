@@ -142,7 +142,8 @@ function_top:
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Two branches run side by side. One runs the benches, mutants and coverage
-# of both levels under sign-off. The other, one step at a time since its
+# of both levels under sign-off, and the slice bench with its RTL at 1 ps
+# and 1 us. The other, one step at a time since its
 # steps share checkpoints, takes both levels through placement with their
 # stage checks, equivalence of the placed slice, the early sign-off and the
 # floorplan targets with the cases that must fail them, then both levels to
@@ -155,7 +156,7 @@ test: test_function test_layout
 	  SLICE_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_slice.function/report.json \
 	  TOP_BENCH_REPORT=$(CI_FUNCTION_OUT)/smp_top.function/report.json
 
-test_function: function coverage_slice coverage_top
+test_function: function coverage_slice coverage_top bench_time_unit bench_unit_case
 
 test_layout:
 	$(MAKE) -j1 place equivalence early top_place top_early check_floorplan check_floorplan_cases top_check_floorplan

@@ -159,9 +159,9 @@ C11   Slice output ``bist_fail[12]`` driven from 210 um  medium    the slice's r
 C12   A ``trst_n`` pulse between two ``tck`` edges       low       none in release 1.0, where ``trst_n`` was not to be    release 1.1 ECO, section 7
       clears the ring packet while ``ring_req`` is                 asserted during a ring access; fixed in release 1.1
       raised, so the ring master may take mixed bits               (section 7)
-C13   The top's netlist runs start the slices' RTL from  high      the two handshake assertions are held off for the      run 009 top ``gatesim``
-      random states, and the slice RTL's ring                      first 100 ns of a run
-      handshake assertions fired at 2 and 9 ns, before
+C13   The top's netlist runs start the slices' RTL from  high      the two handshake assertions are held off until the    top ``gatesim``;
+      random states, and the slice RTL's ring                      first clock edge at which the module's synchronized    ``make bench_time_unit``,
+      handshake assertions fired at 2 and 9 ns, before             reset is low, whatever the time unit                   ``make bench_unit_case``
       the slices' resets had acted
 C14   Flat timing at FF: ``axi_arid[2]`` missed hold by  medium    the top's clocked outputs are repaired for hold        run 009 flat timing
       4.13 ps, counted from a mean clock arrival that              against a 20 ps reserve in the layout flow

@@ -1857,6 +1857,15 @@ Figure                       Run          Meaning
 ``build_steal_cycles``       workload     ``STEALS`` over ``BUILDS``
 ===========================  ===========  ====================================
 
+The bench keeps its own time unit, so that the RTL may take any.
+``make bench_time_unit`` builds it with the RTL at 1 ps and runs the ring
+test from three random starts and from all ones, with the assertions on
+from time 0. Every run must pass. ``make bench_unit_case`` builds it with
+the RTL at 1 us, once with a ring stop that loads its request fields while
+``regs_req`` is raised and once with slice registers that load their
+response while ``ring_ack`` is raised. It passes only if that module's
+handshake assertion fails from every start.
+
 The sign-off bench cannot set ``FETCH_QUEUE_DEPTH``, so
 ``tests/queue_depth.sh`` runs the workload of the same bench at depths 4, 8
 and 12, with the depth given to the bench as a define. It fails if a depth
@@ -1980,7 +1989,14 @@ Run               Stimulus and checks                                           
                   Capture-DR straight to Exit1-DR, ``trst_n`` in mid-scan
                   with ``tck`` running, the lengths of ``BIST_ACCESS`` and
                   ``RING_ACCESS``, and a ring access sent by the length
-                  test. ``clk`` stands still until that access
+                  test. ``clk`` stands still until that access. Then, with
+                  ``clk`` at 16 ns, four TAP writes of 0 to a slice's
+                  ``CONTROL`` stop ``tck`` low after the edge that enters
+                  Update-DR, and ``trst_n`` is asserted for 20 ns, 1, 7.5,
+                  19 and 30 ns later, and released with TMS 1. The TAP must
+                  reach Test-Logic-Reset and read IDCODE, the next capture
+                  read busy 0, ``CONTROL`` keep its value and no assertion
+                  fail, and a later TAP write must succeed
 ``ring``          outside and TAP accesses at the same time: the ID of every
                   slice, every register of slices 0 and 7 against the
                   bench's state, ``CONTROL`` write and read, unmapped

@@ -22,6 +22,7 @@ own_checks:
 	$(MAKE) targets_slice targets_top targets_cases
 	$(MAKE) scan_shift_slice scan_shift_top scan_shift_cases
 	$(MAKE) four_state_slice four_state_top four_state_cases
+	$(MAKE) bench_time_unit bench_unit_case
 	$(MAKE) flat_timing flat_timing_case flat_timing_hold_case
 	$(MAKE) power_figures power_banks power_case
 	$(MAKE) gds_case SLICE_DB=$(SLICE)/9_final.odb

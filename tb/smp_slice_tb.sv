@@ -3,6 +3,10 @@
 // ===========================================================================
 
 module smp_slice_tb;
+  // Delays here are in ns whatever unit the RTL is built with
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import smp_model_pkg::*;
 
   // =========================================================================
