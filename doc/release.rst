@@ -6,14 +6,91 @@
 snowdrift-smp release notes
 =============================
 
-Release 1.2 lays the top out anew from release 1.1's function to cut its
-hold buffers. Release 1.1 fixed one fault of release 1.0 by a late change
-(ECO) on the release 1.0 top. The notes of releases 1.1 and 1.0 follow
-those of 1.2 and are unchanged, but where a later release changes what
-they describe. The repository carries no tags: each release is named by
-its commit.
+Release 1.3 mends three handshake assertions of release 1.2 and the
+documents, with the same netlists and layouts. Release 1.2 lays the top out
+anew from release 1.1's function to cut its hold buffers. Release 1.1 fixed
+one fault of release 1.0 by a late change (ECO) on the release 1.0 top. The
+notes of the older releases follow those of 1.3 and are unchanged, but
+where a later release changes what they describe. The repository carries
+no tags: each release is named by its commit.
 
-1. Release 1.2
+1. Release 1.3
+==============
+
+Release 1.3 is commit ``63a5b38`` of ``main``. From a clean checkout of
+the release commit with an empty build folder, ``make signoff
+SIGNOFF_FLAGS='--release -j 8' THREADS=4`` rebuilt both levels from RTL to
+GDS, and the whole sign-off of the slice and of the top passed under the
+release bars, as did the project's own checks (run 016). The netlists,
+DEFs and GDS are release 1.2's, byte for byte. These notes and the run
+record of run 016 were added in the commits that follow the release
+commit, and change nothing that the build or sign-off reads.
+
+1.1 What changed and why
+------------------------
+
+- The TAP's ``ap_ring_request_stable`` failed on a legal ``trst_n`` between
+  the edge that loads the ring packet and the next ``tck`` edge, because it
+  read the state one edge after the change. It now takes the whole load
+  condition at the loading edge.
+- ``ap_ring_request_stable`` in the ring stop and ``ap_ring_response_stable``
+  in the slice registers were held off for 100 units of an unset time unit.
+  They are now off until the first clock edge that sees the module's
+  synchronized reset low, at any time unit.
+- Comments of the request port and of both levels' routing settings now
+  state what the design does; no value changed.
+- The documents state the registered refusal of requests after
+  ``bist_hold``, the reset values and reserved bits of the registers, the
+  TAP's Capture-IR and TAP responses, when ``tile_r_ready`` may be 1 and
+  when a burst is outstanding, the sender rule for ``ring_in`` after a ring
+  reset, and how to clock a scan capture.
+- Tests: the top bench's ``tap`` run asserts ``trst_n`` after the packet
+  load with ``tck`` stopped, and ``make bench_time_unit`` and ``make
+  bench_unit_case`` build the slice bench with the RTL at 1 ps and 1 us.
+  Each failed before its mend (run 016).
+- The scripts and patches of release 1.1's late change are kept in
+  ``eco/release-1.1/``, outside the build; they run at commit ``d57b20a``.
+
+1.2 For chip integration
+------------------------
+
+The hand-off views are release 1.2's but for the manifest's commit. The
+integration notes now ask for separate capture cycles of ``clk`` and
+``ring_clk`` in scan capture, or masking, and state that ``ring_in`` must
+carry no packet until the fourth rising ``ring_clk`` edge after
+``ring_rst_n`` rises.
+
+1.3 Figures and open items
+--------------------------
+
+Every figure of release 1.2 (section 2.3) stands: the release run of 1.3
+(run 016) rebuilt the same netlists, DEFs and GDS, and both sign-off runs
+and the own checks gave run 014's figures again. The slice's setup and
+hold are +31.0 ps and +13.9 ps, the top's +40.0 ps and +7.6 ps, and flat
+timing's +33.73 ps and +7.55 ps.
+
+No sign-off item of run 016 is open. The open items of release 1.2 stand,
+with these changes, which the README also lists:
+
+- Of the three TAP edits that survived the bench in release 1.1, the load
+  without ``dr[56]`` now fails the TAP's packet assertion. The load without
+  ``!ring_req`` and the load without the busy capture still survive.
+- The slice registers' handshake assertion is the only check that sees a
+  response loaded while ``ring_ack`` is raised.
+- The ring stop's and slice registers' assertions start at the first clock
+  edge with the module's synchronized reset low, which from a random start
+  can come before the bench's own reset.
+
+1.4 Rebuilding
+--------------
+
+``make signoff`` in a clean checkout of ``63a5b38`` builds both levels
+from RTL to GDS, the hand-off views, and signs both off. Release 1.1's
+late change is kept in ``eco/release-1.1/`` and runs at commit
+``d57b20a``.
+
+
+2. Release 1.2
 ==============
 
 Release 1.2 is commit ``35a3d71`` of ``main``. From a clean checkout of
@@ -26,7 +103,7 @@ with ``--record`` passed (run 013), byte for byte. These notes and the run
 record of run 014 were added in the commits that follow the release
 commit, and change nothing that the build or sign-off reads.
 
-1.1 What changed and why
+2.1 What changed and why
 ------------------------
 
 Release 1.1's top held 8,286 hold buffers, 27% of its 30,740 placed cells.
@@ -81,7 +158,7 @@ slice's DEF and GDS are release 1.1's byte for byte, the top's LEF view is
 the same file, and the check ``release_pins`` compares every pin shape with
 release 1.1's.
 
-1.2 For chip integration
+2.2 For chip integration
 ------------------------
 
 The LEF is unchanged. The Liberty views change at the ports, since the
@@ -90,7 +167,7 @@ constraint files state the named reference registers. The port budgets are
 unchanged, and each file gives the named register's arrival at each corner
 in a comment, as it gave the mean arrival before.
 
-1.3 Figures
+2.3 Figures
 -----------
 
 The figures of release 1.2 come from its release run (run 014), release
@@ -117,7 +194,7 @@ The idle and two-of-eight ratios rose by 0.16 and 0.19 points because full
 load fell by 1.1 mW while the clock trees, which idle power is mostly, are
 much the same.
 
-1.4 What was run
+2.4 What was run
 ----------------
 
 - Run 012 classed release 1.1's hold buffers on run 011's rebuild of it,
@@ -135,7 +212,7 @@ much the same.
   (sign-off's bench ran them), the slice's hold classes (run 012, for the
   record), and DRC outside the windows that sign-off draws.
 
-1.5 Open items
+2.5 Open items
 --------------
 
 No sign-off item of run 014 is open. The known limits and weaknesses are
@@ -151,15 +228,16 @@ gave sign-off's limit for registers on port paths as 30 ps; sign-off holds
 them within 50 ps at the core clock (design review, section 8), and 30 ps
 stays the layout's aim.
 
-1.6 Rebuilding
+2.6 Rebuilding
 --------------
 
-``make signoff`` builds the release 1.1 slice and the release 1.2 top from
-RTL to GDS, the hand-off views, and signs both off. Releases 1.0 and 1.1
-are rebuilt from their commits, ``2b84a33`` and ``d57b20a``, each with its
-own ``make signoff`` in a clean checkout of that commit.
+``make signoff`` in a clean checkout of ``35a3d71`` builds the release 1.1
+slice and the release 1.2 top from RTL to GDS, the hand-off views, and
+signs both off. Releases 1.0 and 1.1 are rebuilt from their commits,
+``2b84a33`` and ``d57b20a``, each with its own ``make signoff`` in a clean
+checkout of that commit.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 is commit ``d57b20a`` of ``main``.
@@ -172,7 +250,7 @@ commits that follow the release commit, and change nothing that the build
 or sign-off reads. The figures below come from run 011 unless a row names
 another run.
 
-2.1 What changed and why
+3.1 What changed and why
 ------------------------
 
 In release 1.0 a ``trst_n`` pulse between two ``tck`` edges cleared the
@@ -198,7 +276,7 @@ E4 to E7). The review of the change is section 7 of the review document.
 Nothing else changed: the slice, the other top logic, the constraints and
 every port and pin are those of release 1.0.
 
-2.2 The ECO
+3.2 The ECO
 -----------
 
 ``rtl/``, ``tb/`` and the layout scripts stay as release 1.0 has them, so
@@ -229,7 +307,7 @@ Ports, pins, pin order, outline, placement and clock tree are those of
 release 1.0. The run record of run 010 names the rerouted nets and shows
 them before and after.
 
-2.3 What was run
+3.3 What was run
 ----------------
 
 The top bench's ``resets_min`` run now sweeps ``trst_n`` across a TAP ring
@@ -248,7 +326,7 @@ the release run as the ECO's start, but not signed off again; its run 009
 stands. The project's simulator ran the twelve top runs on the patched RTL
 for run 010, outside make, and not again for run 011.
 
-2.4 Figures
+3.4 Figures
 -----------
 
 The release 1.1 column comes from run 011, the release run, whose figures
@@ -283,7 +361,7 @@ about 2 ps with no path changed: the clock pin that the ports' budgets are
 referenced to, the one nearest the mean arrival, is another flop in each
 release (run 011 gives both).
 
-2.5 Open items
+3.5 Open items
 --------------
 
 No sign-off item is open. The weaknesses below stay listed.
@@ -316,7 +394,7 @@ No sign-off item is open. The weaknesses below stay listed.
   flat timing, moved between the release 1.0 and 1.1 timings was not
   traced (run 011).
 
-2.6 Rebuilding
+3.6 Rebuilding
 --------------
 
 At commit ``d57b20a``, ``make signoff`` builds the release 1.0 slice and
@@ -326,7 +404,7 @@ database, ``build/smp_top/9_final.odb``, is the ECO's start, so every build
 makes it; ``signoff/smp_top.toml`` still describes it. ``make handoff`` and
 ``views/`` come from the ECO'd top.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is commit ``2b84a33`` of ``main``. It
@@ -336,7 +414,7 @@ integration reads. Both levels are signed off: from a clean
 checkout of the release commit, the whole sign-off of each level passed
 under the release bars (run 009), and so did the project's own checks.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release commit holds the sources that build both levels and the
@@ -368,7 +446,7 @@ Item                     Content
                          and drop, and review findings
 =======================  ===================================================
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff`` writes the hand-off of both levels into
@@ -381,7 +459,7 @@ top's sign-off run holds them equal to the ones just built. In the
 release run the manifest gave commit ``2b84a33`` with a clean tree. The
 integration notes describe every file.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 Every figure below comes from run 009, the release runs on commit
@@ -422,7 +500,7 @@ Mutants caught, top                         26 of 30, 14 of 20          28, 19
 The top's routed cells include 8,286 hold buffers. The slices count at the
 power of the slice's own run (66.3 mW each, banks included).
 
-3.4 Known limits
+4.4 Known limits
 ----------------
 
 The limits below hold for every figure of this release.
@@ -449,7 +527,7 @@ The limits below hold for every figure of this release.
   ``-through`` or ``-to`` point (the reset bounds and the bounds on the
   crossings between clocks). The committed constraints hold them.
 
-3.5 Open items
+4.5 Open items
 --------------
 
 No sign-off item is open. The weaknesses below stay listed, each with its
@@ -473,7 +551,7 @@ reason.
   ``BENCH FAIL``, so the simulator's exit status is 0 either way. Every
   script of the project judges a run by its ``BENCH PASS`` line.
 
-3.6 Rebuilding
+4.6 Rebuilding
 --------------
 
 From a clean checkout of the release commit, with the tools named in the

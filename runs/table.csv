@@ -32,3 +32,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,std_area_um2,cells,record
 013,smp_top,signoff,0.0400,0.0,0.0076,-,0,4149.5,24551,013-hold.rst
 014a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,014-release.rst
 014b,smp_top,release,0.0400,0.0,0.0076,-,0,4149.5,24551,014-release.rst
+015,smp_top,release (cut off),-,-,-,-,-,-,-,016-release.rst
+016a,smp_slice,release,0.0310,0.0,0.0139,-,0,9756.9,61032,016-release.rst
+016b,smp_top,release,0.0400,0.0,0.0076,-,0,4149.5,24551,016-release.rst
