@@ -295,8 +295,9 @@ The rules are these.
 - During a burst the slice holds ``tile_r_ready`` low only while its write
   queues cannot take the words of the next tile row. It is 0 from the 32nd
   beat of a burst until ``tile_ar_valid`` rises for the next fetch, and may
-  be 1 before that fetch's address transfer. It never depends on the result port or the result credits, so a
-  stalled result port never blocks the shared read channel.
+  be 1 before that fetch's address transfer. It never depends on the
+  result port or the result credits, so a stalled result port never blocks
+  the shared read channel.
 
 4.1 Model checking
 ------------------
