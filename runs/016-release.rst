@@ -239,7 +239,8 @@ A clean clone of ``63a5b38`` passed ``.ci/run`` with an empty home folder
 in 32 min 22 s (00:20 to 00:53 UTC, beside this release run). It ran
 ``bench_time_unit`` and ``bench_unit_case`` (both passed), mutants of 30
 of 30 and 17 of 20 (slice) and 28 of 30 and 19 of 20 (top), and rebuilt
-both levels to the DEFs above.
+both levels to the DEFs above. A clean clone of ``7ead7ca``, which adds
+this record, passed it again in 28 min 17 s (03:11 to 03:40 UTC).
 
 Not run
 =======
